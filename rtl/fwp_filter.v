@@ -150,26 +150,22 @@ module fwp_filter #(
   // two bins, low half first
   reg  [3:0]  read_delay;
   reg  [10:0] load_index;
-  reg  [15:0] bin_value;
-  reg  [17:0] bin_triple;
+  wire [17:0] bin_next_triple;
   reg         bin_valid;
   wire        bin_load;
   wire [15:0] bin_next;
 
   assign bin_load = read_delay[2] | read_delay[3];
   assign bin_next = rd_data[{load_index[10:9], load_index[0], 4'd0} +: 16];
+  assign bin_next_triple = {2'b00, bin_next} + {1'b0, bin_next, 1'b0};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay <= 4'd0;
       load_index <= 11'd0;
-      bin_value <= 16'd0;
-      bin_triple <= 18'd0;
       bin_valid <= 1'b0;
     end else begin
       read_delay <= {read_delay[2:0], |read_enable};
-      bin_value <= bin_next;
-      bin_triple <= {2'b00, bin_next} + {1'b0, bin_next, 1'b0};
       bin_valid <= bin_load;
       if (start) begin
         load_index <= 11'd0;
@@ -202,15 +198,31 @@ module fwp_filter #(
       reg  [23:0]      high_term;
       reg  [WIDTH-1:0] partial;
 
+      // a copy of the bin for each tap, so that no register drives the Booth
+      // selectors of every tap. keep stops synthesis from merging the copies
+      reg [15:0] tap_bin;
+      reg [17:0] tap_triple;
+
+      (* keep *)
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          tap_bin <= 16'd0;
+          tap_triple <= 18'd0;
+        end else begin
+          tap_bin <= bin_next;
+          tap_triple <= bin_next_triple;
+        end
+      end
+
       assign coefficient = tap_values[8*k +: 8];
 
       // product
       assign group0 = {coefficient[2:0], 1'b0};
       assign group1 = coefficient[5:2];
       assign group2 = {coefficient[7], coefficient[7:5]};
-      assign term0 = booth_term(group0, bin_value, bin_triple);
-      assign term1 = booth_term(group1, bin_value, bin_triple) << 3;
-      assign term2 = booth_term(group2, bin_value, bin_triple) << 6;
+      assign term0 = booth_term(group0, tap_bin, tap_triple);
+      assign term1 = booth_term(group1, tap_bin, tap_triple) << 3;
+      assign term2 = booth_term(group2, tap_bin, tap_triple) << 6;
       assign negation = {17'd0, group2[3], 2'd0, group1[3], 2'd0, group0[3]};
 
       // the third term is registered apart and joins in the partial sum's cycle,

@@ -59,11 +59,20 @@ module fwp_sample_fifo (
     end
   end
 
+  // one enable an entry, with constant selects, because the mutant check's
+  // Yosys netlist turns a variable select write into one that Verilator reads as zero
+  integer entry;
+
   always @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n)
+    if (!wr_rst_n) begin
       storage <= 80'd0;
-    else if (wr_push)
-      storage[10*wr_binary[2:0] +: 10] <= wr_data;
+    end else begin
+      for (entry = 0; entry < 8; entry = entry + 1) begin
+        if (wr_push && wr_binary[2:0] == entry) begin
+          storage[10*entry +: 10] <= wr_data;
+        end
+      end
+    end
   end
 
   fwp_sync #(.WIDTH(4)) u_rd_gray_sync (
