@@ -540,10 +540,15 @@ is square, sized at RTL freeze so that
    U = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{A_\mathrm{core}} = 0.52
 
 where A_cells is the standard-cell area of the scan netlist (no fill or
-tap cells) and A_core the core area inside the core ring margin. Until the
-freeze the floorplan uses the plan's estimate of 0.55 to 0.65 mm2 of cells,
-which gives a core of about 1,740 um a side. The die adds the pad ring
-(180 um pads), the bond pads and the seal ring on each side.
+tap cells) and A_core the core area inside the core ring margin.
+
+At RTL freeze the scan netlist holds 31,772 standard cells of 574,314 um2,
+which with the macros gives a side of 1,719.2 um. Rounded up to whole sites
+and rows, the core is 1,719.36 x 1,719.90 um (3,582 sites of 0.48 um, 455
+rows of 3.78 um), 51.98% utilized. The die adds 360 um on each side for the
+core ring, the 180 um pad row, the bond pads and the seal ring, and is
+2,440 um square (5.954 mm2). Its west and south sides, with 21 pads each at
+an 84 um pitch, are the longest rows of the ring.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -39,11 +39,13 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_USE_CELLS = sg13g2_IOPad*
 
 # floorplan
-# The core is 1,740 um square until RTL freeze. Each side adds 40 um for the
-# core ring, the 180 um pad row, the 70 um bond pads and 70 um to the seal
-# ring, 360 um in all. Rows start on the 3.78 um row grid.
-export DIE_AREA = 0 0 2460 2460
-export CORE_AREA = 360 359.1 2100 2097.9
+# The core is frozen at 52% utilization of the scan netlist (31,772 cells,
+# 574,314 um2, and 962,666 um2 of macros), rounded up to 3,582 sites and 455
+# rows. Each side adds 40 um for the core ring, the 180 um pad row, the 70 um
+# bond pads and 70 um to the seal ring, about 360 um in all. Rows start on the
+# 3.78 um row grid.
+export DIE_AREA = 0 0 2440 2440
+export CORE_AREA = 360 359.1 2079.36 2079
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl

@@ -43,7 +43,7 @@ for { set bit 0 } { $bit < 8 } { incr bit } {
   lappend west_pads u_pad_adc_ch0_$bit
 }
 lappend west_pads u_pad_iovdd_w
-place_side IO_WEST 86 $west_pads
+place_side IO_WEST 84 $west_pads
 
 # south: channel 2 under the west column, channel 3 under the east column
 set south_pads [list u_pad_iovss_s]
@@ -55,9 +55,9 @@ for { set bit 0 } { $bit < 8 } { incr bit } {
   lappend south_pads u_pad_adc_ch3_$bit
 }
 lappend south_pads u_pad_iovdd_s
-place_side IO_SOUTH 86 $south_pads
+place_side IO_SOUTH 84 $south_pads
 
-# east: the report bus stays together at a closer pitch, because rpt_ready
+# east: the report bus stays together, because rpt_ready
 # has to reach every output flop within its 3.0 ns budget
 set east_pads [list]
 for { set bit 0 } { $bit < 4 } { incr bit } {

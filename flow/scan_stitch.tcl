@@ -172,13 +172,59 @@ foreach inst $scan_flops {
 }
 set by_height [lmap entry [lsort -integer -index 0 $by_height] { lindex $entry 1 }]
 
-set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
-set total_lockups 0
 set flop_total [llength $scan_flops]
+set strips {}
 for { set chain_index 0 } { $chain_index < $chain_count } { incr chain_index } {
   set first [expr { $chain_index * $flop_total / $chain_count }]
   set last [expr { ($chain_index + 1) * $flop_total / $chain_count - 1 }]
-  set strip [lrange $by_height $first $last]
+  lappend strips [lrange $by_height $first $last]
+}
+
+# A strip whose registers of another tree are all synchronizer first stages
+# hands them to a neighbouring strip that holds a later register of that
+# tree, or its segment would end on a first stage.
+for { set chain_index 0 } { $chain_index < $chain_count } { incr chain_index } {
+  foreach root $roots {
+    if { $root == $core_root } {
+      continue
+    }
+    set members [lmap inst [lindex $strips $chain_index] {
+      if { $::scan_root($inst) != $root } { continue }
+      set inst
+    }]
+    set later [lmap inst $members {
+      if { [is_first_stage $inst] } { continue }
+      set inst
+    }]
+    if { [llength $members] == 0 || [llength $later] > 0 } {
+      continue
+    }
+    foreach neighbour [list [expr { $chain_index + 1 }] [expr { $chain_index - 1 }]] {
+      if { $neighbour < 0 || $neighbour >= $chain_count } {
+        continue
+      }
+      set there [lmap inst [lindex $strips $neighbour] {
+        if { $::scan_root($inst) != $root || [is_first_stage $inst] } { continue }
+        set inst
+      }]
+      if { [llength $there] > 0 } {
+        set kept [lmap inst [lindex $strips $chain_index] {
+          if { $inst in $members } { continue }
+          set inst
+        }]
+        lset strips $chain_index $kept
+        lset strips $neighbour [concat [lindex $strips $neighbour] $members]
+        utl::info FLW 920 "[llength $members] first stages moved from strip $chain_index to $neighbour."
+        break
+      }
+    }
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/3_scan_chains.rpt w]
+set total_lockups 0
+for { set chain_index 0 } { $chain_index < $chain_count } { incr chain_index } {
+  set strip [lindex $strips $chain_index]
 
   # one segment for each tree, inserted into the core sequence
   set core_flops [lmap inst $strip {
