@@ -89,6 +89,10 @@ proc registers_on { nets skip } {
         if { $inst == $skip } {
           continue
         }
+        # the scan data inputs share the adc_ch0 pads with the capture registers
+        if { [[$other getMTerm] getName] in {SCD SCE} } {
+          continue
+        }
         set clock [$inst findITerm CLK]
         if { $clock != "NULL" && [[$inst getMaster] findMTerm GCLK] == "NULL" } {
           dict set found $clock 1

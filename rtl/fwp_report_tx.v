@@ -35,6 +35,7 @@ module fwp_report_tx (
   wire [7:0]  byte_if_ready;
   wire [7:0]  byte_if_stalled;
   wire        in_record;
+  wire        ready;
 
   // report reset, asserted only while no record is in progress
   assign in_record = byte_valid | skid_valid | next_valid | bytes_left;
@@ -90,7 +91,12 @@ module fwp_report_tx (
 
   // skid and pad registers
   // rpt_ready reaches only these three registers, each through one select
-  // between values taken from registers, to hold the 3.0 ns input budget
+  // between values taken from registers, to hold the 3.0 ns input budget.
+  // In test mode the bus counts as ready. The tester drives rpt_ready from
+  // 0 ns after the core_clk pad edge, while the report tree clocks these
+  // registers about 2.8 ns later, and the delay that hold would need there
+  // exceeds the functional setup slack of the same path.
+  assign ready = rpt_ready | test_mode;
   assign offer = skid_valid | next_valid;
   assign offer_byte = skid_valid ? skid_byte : next_byte;
   assign byte_if_ready = offer ? offer_byte : byte_out;
@@ -102,9 +108,9 @@ module fwp_report_tx (
       byte_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      byte_out <= rpt_ready ? byte_if_ready : byte_if_stalled;
-      byte_valid <= rpt_ready ? offer : byte_valid | offer;
-      skid_valid <= rpt_ready ? 1'b0 : byte_valid & offer;
+      byte_out <= ready ? byte_if_ready : byte_if_stalled;
+      byte_valid <= ready ? offer : byte_valid | offer;
+      skid_valid <= ready ? 1'b0 : byte_valid & offer;
     end
   end
 
