@@ -520,11 +520,18 @@ Scan
 
 In shift and capture only core_clk is defined, at 50 ns. The adc_clk and
 ring_clk roots are taken from the core_clk pad through an fwp_clock_mux
-selected by test_mode. All flops are on eight balanced chains of about 625
-flops, with scan data in on adc_ch0[7:0] and out on rpt_data[7:0] while
-test_mode is high. Chain heads and tails are core-domain flops; lockup
-latches (sg13g2_dllrq_1) are placed where a chain passes between clock trees,
-and no chain ends on the first stage of a synchronizer.
+selected by test_mode. All 5,286 flops are on eight balanced chains of 660
+or 661, with scan data in on adc_ch0[7:0] and out on rpt_data[7:0] while
+test_mode is high. Chain k starts at the capture register of adc_ch0[k], so
+that the scan data stays on the clock of its pad in functional mode, and ends
+at a core-domain flop. A lockup latch (sg13g2_dllrq_1) is placed wherever a
+chain passes between clock trees, and no chain segment ends on the first
+stage of a synchronizer.
+
+In test mode the report transmitter treats the bus as ready. The tester
+drives rpt_ready from 0 ns after the core_clk pad edge, while the report tree
+clocks the transmitter 2.8 ns later, and the hold delay this would need does
+not fit in the functional setup slack of the same input.
 
 Floorplan
 ---------

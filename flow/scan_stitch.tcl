@@ -165,14 +165,35 @@ foreach inst $scan_flops {
   attach $inst SCE $scan_enable
 }
 
+# The capture register of adc_ch0[k] heads chain k, so that the scan data
+# enters on the clock of its pad. A core register at the head would take it
+# across to core_clk, and the 7.0 ns crossing bound of functional mode leaves
+# no room for the hold delay that the shift clock tree asks of that path.
+set chain_heads {}
+for { set chain_index 0 } { $chain_index < $chain_count } { incr chain_index } {
+  set head NULL
+  foreach iterm [[[pad_core_pin "adc_ch0\[$chain_index\]"] getNet] getITerms] {
+    if { [[$iterm getMTerm] getName] == "D" && [lsearch -exact $scan_flops [$iterm getInst]] >= 0 } {
+      set head [$iterm getInst]
+    }
+  }
+  if { $head == "NULL" } {
+    utl::error FLW 921 "No capture register on adc_ch0\[$chain_index\]."
+  }
+  lappend chain_heads $head
+}
+
 # eight strips of equal count from south to north, one chain each
 set by_height {}
 foreach inst $scan_flops {
+  if { $inst in $chain_heads } {
+    continue
+  }
   lappend by_height [list [lindex [centre $inst] 1] $inst]
 }
 set by_height [lmap entry [lsort -integer -index 0 $by_height] { lindex $entry 1 }]
 
-set flop_total [llength $scan_flops]
+set flop_total [llength $by_height]
 set strips {}
 for { set chain_index 0 } { $chain_index < $chain_count } { incr chain_index } {
   set first [expr { $chain_index * $flop_total / $chain_count }]
@@ -268,6 +289,9 @@ for { set chain_index 0 } { $chain_index < $chain_count } { incr chain_index } {
     lset chain $other $inst
   }
 
+  set chain [linsert $chain 0 [lindex $chain_heads $chain_index]]
+  set length [llength $chain]
+
   # links, with a lockup latch on the launching clock between trees
   set in_port "adc_ch0\[$chain_index\]"
   set out_port "rpt_data\[$chain_index\]"
@@ -334,5 +358,5 @@ close $report
 global_connect
 
 set seconds [expr { ([clock milliseconds] - $stitch_start) / 1000.0 }]
-utl::info FLW 919 "Stitched $flop_total scan registers into $chain_count chains with\
+utl::info FLW 919 "Stitched [llength $scan_flops] scan registers into $chain_count chains with\
   $total_lockups lockup latches in $seconds s."
