@@ -55,19 +55,21 @@ def fill_cell(name, shapes, pitch_x, pitch_y):
     return cell.cell_index(), pya.Box(0, 0, dbu(pitch_x), dbu(pitch_y))
 
 
+# Fill cells stand on a grid from the die origin. Left to itself, fill_region
+# fits each polygon at its own offset, which put fill off the 5 nm grid.
 def fill(region, cell_index, footprint):
     leftover = pya.Region()
-    top.fill_region(region, cell_index, footprint, None, leftover, pya.Vector(0, 0), None)
+    top.fill_region(region, cell_index, footprint, pya.Point(0, 0), leftover, pya.Vector(0, 0), None)
     return leftover
 
 
 # Activ and GatPoly
 # Device layers stay off every cell, so they fill only the ring between core
-# and seal ring, the macro halos and other places without rows. The two
-# overlap, because the kit's rules space filler only from drawn Activ and
-# GatPoly.
+# and seal ring, the macro halos and other places without rows. Activ and
+# GatPoly squares stand apart by 1.1 um, because GatPoly filler over Activ
+# filler asks for end caps (GFil.j).
 front_end = inside_seal - cells.sized(dbu(2.0))
-active = fill_cell("FILL_ACTIV_GATPOLY", [(1, (0.5, 0.5, 4.1, 4.3)), (5, (0.5, 0.5, 4.1, 4.3))], 4.6, 4.8)
+active = fill_cell("FILL_ACTIV_GATPOLY", [(1, (0.8, 0.8, 4.2, 4.2)), (5, (0.8, 5.3, 4.2, 6.5))], 5.0, 7.0)
 fill(front_end, *active)
 
 # metal layers
@@ -84,24 +86,29 @@ tile = dbu(400.0)
 sides = [1.0, 1.6, 2.2, 2.8, 3.4, 4.0]
 for number, target, spacing, pitch in [
     (8, 0.48, 0.5, 5.0),
-    (10, 0.48, 0.5, 5.0),
-    (30, 0.42, 0.5, 5.0),
+    (10, 0.55, 0.5, 5.0),
+    (30, 0.50, 0.5, 5.0),
     (50, 0.42, 0.5, 5.0),
     (67, 0.42, 0.5, 5.0),
     (126, 0.30, 3.0, 11.0),
     (134, 0.30, 3.0, 11.0),
 ]:
     metal = drawn(number)
+    # the sign-off's DRC reads the SRAM macros as black boxes, so their own
+    # metal does not count towards a window's coverage
+    counted = metal - macros
     free = inside_seal - (metal + drawn(number, (23, 24)) + drawn(160, (0,))).sized(dbu(spacing))
     if number in (8, 10, 30, 50):
         free -= macros
     scale = pitch / 5.0
+    # top metal filler is at least 5 um wide
+    layer_sides = [side for side in sides if side * scale >= 5.0]
     large = {}
-    for side in sides:
+    for side in layer_sides:
         margin = (pitch - side * scale) / 2
         large[side] = fill_cell(f"FILL_{number}_{side}", [(number, (margin, margin, margin + side * scale, margin + side * scale))],
                                 pitch, pitch)
-    small = fill_cell(f"FILL_{number}_SMALL", [(number, (0.3, 0.3, 1.3, 1.3))], 1.6, 1.6)
+    small = fill_cell(f"FILL_{number}_SMALL", [(number, (0.25, 0.25, 1.25, 1.25))], 1.5, 1.5)
     added = 0
     for x in range(die.left, die.right, tile):
         for y in range(die.bottom, die.top, tile):
@@ -109,18 +116,18 @@ for number, target, spacing, pitch in [
             area = free & window
             if area.is_empty():
                 continue
-            short = target * window.area() - (metal & window).area()
+            short = target * window.area() - (counted & window).area()
             if short <= 0:
                 continue
             coverage = short / area.area()
-            side = min(sides, key=lambda size: abs((size * scale / pitch) ** 2 - min(coverage, 0.64)))
+            side = min(layer_sides, key=lambda size: abs((size * scale / pitch) ** 2 - min(coverage, 0.64)))
             leftover = fill(area, *large[side])
             placed = (area - leftover).area() * (side * scale / pitch) ** 2
             added += placed
             if number < 100 and placed < short:
                 before = leftover.area()
                 after = fill(leftover, *small).area()
-                added += (before - after) * (1.0 / 1.6) ** 2
+                added += (before - after) * (1.0 / 1.5) ** 2
     print(f"layer {number}: {100 * metal.area() / pya.Region(die).area():.1f}% drawn, "
           f"{100 * added / pya.Region(die).area():.1f}% filled")
 

@@ -2,10 +2,15 @@ include = "signoff/sopron_fwp.limits.toml"
 design = "design.json"
 patience = 2
 
+# the layout after the timing repair on the routed database (make eco);
+# -D variant=base judges the flow's own result
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/sopron_fwp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/sopron_fwp/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/sopron_fwp/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/sopron_fwp/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/sopron_fwp/$variant/6_final.gds"
 
 # modes
 
