@@ -40,6 +40,35 @@ final:
 	$(KLAYOUT_KIT) -r flow/seal_fill.py -rd input=$(RESULTS)/6_1_merged.gds \
 		-rd output=$(RESULTS)/6_final.gds
 
+# Timing repair on the routed database (flow/eco.tcl) as a variant of its
+# own, then the final report, the layout and the seal ring and fill again.
+# The repair reads the extracted parasitics with the sign-off's capacitance
+# scaling of the slow and fast corners, and the flow's constraints, in which
+# the test clock stands for shift and capture.
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO_VARIANT)
+ECO_SETTINGS = ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.05 ECO_CLOCK_SLEW=0.20 ECO_DRIVER_SLEW=0.50
+
+.PHONY: eco
+
+eco: $(RESULTS)/6_final.gds
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(RESULTS)/6_final.spef > $(ECO_RESULTS)/6_0_routed_slow.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(RESULTS)/6_final.spef > $(ECO_RESULTS)/6_0_routed_fast.spef
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	$(KLAYOUT_KIT) -r flow/seal_fill.py -rd input=$(ECO_RESULTS)/6_1_merged.gds \
+		-rd output=$(ECO_RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds:
+	$(MAKE) final
+
 # run time of every step so far
 elapsed:
 	$(ORFS) elapsed
@@ -71,7 +100,7 @@ SIGNOFF_CONFIG = signoff/sopron_fwp.toml
 .PHONY: ci ci-function ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/ci/early
@@ -92,10 +121,27 @@ utilization:
 	timeout 600 scripts/utilization $(ODB)
 
 # the latest database of the flow; CASES names other test cases if its TAPS differs
-POWER_ODB ?= $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+POWER_ODB ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 
 idle-ratio:
 	scripts/idle_ratio $(or $(POWER_ODB),$(error no database in $(RESULTS)))
 
 ir-maps:
 	scripts/ir_maps $(or $(POWER_ODB),$(error no database in $(RESULTS)))
+
+# register clock arrival at the ports, on the final layout with the sign-off's
+# parasitics of the slow and the fast corner
+SIGNOFF_OUT ?= build/signoff/sopron_fwp
+
+.PHONY: port-skew
+
+port-skew:
+	scripts/port_skew $(ECO_RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+		$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# HEAD from a fresh clone in build/release: the flow to GDS, the sign-off and
+# the measurements above, with a summary of every item in its build/checks
+.PHONY: signoff
+
+signoff:
+	scripts/release

@@ -1,6 +1,5 @@
-# Timing repair on the routed database in two rounds. The first starts from
-# the parasitics that the final report extracted, the second from a fresh
-# extraction of the first round's routing.
+# Timing repair on the routed database, from the parasitics that the final
+# report extracted, and the changed nets routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set_propagated_clock [all_clocks]
@@ -20,53 +19,15 @@ report_worst_slack -min -digits 3
 
 set block [ord::get_db_block]
 
-proc cell_states { } {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $states
-}
-
-# nets of new, resized and moved cells lose their wires
-proc clear_changed_nets { states } {
-  set touched {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { [dict exists $states $name]
-         && [dict get $states $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 971 "[dict size $touched] nets routed again."
-}
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED)]
 
-proc route_changes { states route_args } {
-  detailed_placement
-  check_placement -verbose
-  clear_changed_nets $states
-  global_route -end_incremental
-  global_connect
-  detailed_route {*}$route_args
+# cells as routed
+set states {}
+foreach inst [$block getInsts] {
+  dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# first round
-set states [cell_states]
 remove_fillers
 global_route -start_incremental
 
@@ -133,24 +94,35 @@ utl::info FLW 973 "[dict size $driven] long nets on failing paths buffered at th
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-route_changes $states $route_args
+detailed_placement
+check_placement -verbose
 
-# Second round, on the first round's extracted routing. The first round's
-# guides no longer describe the rerouted nets (RSZ-0074), so global routing
-# is made afresh; it leaves the detailed wires as they are.
-if { $::env(ECO_ROUNDS) > 1 } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-
-  set states [cell_states]
-  global_route
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  route_changes $states $route_args
+# nets of new, resized and moved cells lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $states $name]
+       && [dict get $states $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      dict set touched [$net getName] $net
+    }
+  }
 }
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 971 "[dict size $touched] nets routed again."
+
+global_route -end_incremental
+global_connect
+detailed_route {*}$route_args
 
 if { [repair_antennas] } {
   detailed_route {*}$route_args

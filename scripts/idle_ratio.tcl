@@ -1,8 +1,12 @@
-# Usage: ODB=design.odb openroad -exit -no_init scripts/idle_ratio.tcl
+# Usage: ODB=design.odb [SPEF=parasitics.spef] openroad -exit -no_init scripts/idle_ratio.tcl
+# IDLE_LIMIT_PCT replaces the limit of 15%.
 
 source [file dirname [info script]]/power_setup.tcl
 
 set limit 0.15
+if { [info exists ::env(IDLE_LIMIT_PCT)] } {
+  set limit [expr { $::env(IDLE_LIMIT_PCT) / 100.0 }]
+}
 
 # standard cells are every group but macros and pads
 foreach test {virus idle} {
@@ -33,12 +37,13 @@ puts "database    $odb"
 puts "parasitics  $parasitics"
 puts "clock tree  $clock_tree"
 puts "corner      typical, 1.20 V, 25 C"
+puts "ratio       standard cells only, the macros and pads excluded"
 puts ""
 puts "run    sequential     comb.     clock  std cells     macro       pad  annotated   (mW)"
 puts $rows(virus)
 puts $rows(idle)
 puts ""
-puts [format "idle / virus standard-cell power: %.1f%% (limit %.0f%%)" [expr { 100 * $ratio }] [expr { 100 * $limit }]]
+puts [format "idle / virus standard-cell power: %.1f%% (limit %.1f%%)" [expr { 100 * $ratio }] [expr { 100 * $limit }]]
 if { $ratio > $limit } {
   puts "idle_ratio: FAIL"
   exit 1

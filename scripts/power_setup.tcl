@@ -7,6 +7,9 @@ foreach name {PDK_ROOT FLOW_HOME ODB} {
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set odb $::env(ODB)
 set activity build/scripts/activity
+if { [info exists ::env(ACTIVITY)] } {
+  set activity $::env(ACTIVITY)
+}
 
 foreach file [list $odb $activity/database $activity/virus.saif $activity/idle.saif] {
   if { ![file exists $file] } {
@@ -26,8 +29,8 @@ read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 read_sdc constraints/func.sdc
 
-# parasitics: the flow's SPEF, else extracted from the routing, else
-# estimated from the placement
+# parasitics: the SPEF named in SPEF or the flow's beside the database, else
+# extracted from the routing, else estimated from the placement
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
@@ -35,10 +38,19 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-set spef [file rootname $odb].spef
+if { [info exists ::env(SPEF)] && $::env(SPEF) != "" } {
+  set spef $::env(SPEF)
+  if { ![file exists $spef] } {
+    puts "power: no SPEF at $spef"
+    exit 1
+  }
+} else {
+  set spef [file rootname $odb].spef
+}
 if { [file exists $spef] } {
-  read_spef $spef
-  set parasitics "extracted ([file tail $spef])"
+  source [file dirname [info script]]/read_parasitics.tcl
+  read_parasitics $spef power
+  set parasitics "extracted ($spef)"
 } elseif { $routed } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
@@ -49,6 +61,23 @@ if { [file exists $spef] } {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from the placement, no routing yet"
+}
+
+# Grid resistances, in ohms a square and a cut, are the RESISTANCE entries
+# of the technology LEF of the kit's SG13G2 standard cell library, as in the
+# sign-off. The database holds the platform's fitted values instead. They are
+# set after the parasitics, because set_layer_rc without -capacitance leaves
+# the layer no capacitance for a later estimate.
+set sheet_ohms {Metal1 0.135 Metal2 0.103 Metal3 0.103 Metal4 0.103 Metal5 0.103 TopMetal1 0.021 TopMetal2 0.0145}
+set cut_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set tech [ord::get_db_tech]
+dict for {layer ohms} $sheet_ohms {
+  set width [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]
+  set per_micron [expr { $ohms / $width }]
+  set_layer_rc -layer $layer -resistance [sta::resistance_sta_ui [expr { $per_micron * 1e6 * [sta::distance_ui_sta 1.0] }]]
+}
+dict for {layer ohms} $cut_ohms {
+  set_layer_rc -via $layer -resistance [sta::resistance_sta_ui $ohms]
 }
 
 # Before clock tree synthesis each gated clock drives its flops unbuffered,

@@ -23,4 +23,19 @@ foreach net [$block getNets] {
   }
 }
 
+# The SAIF reader takes names of letters, digits and _$[]. alone, while
+# Yosys names a function's result after its source line
+# (booth_term$func$/.../fwp_filter.v:213$1461.$result). Such nets are
+# renamed too, since the activity is read at the cell pins.
+set serial 0
+foreach net [$block getNets] {
+  if { [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  if { ![regexp {^[A-Za-z_][A-Za-z0-9_$\[\].]*$} [string map {\\ {}} [$net getName]]] } {
+    while { [$block findNet renamed_[incr serial]] != "NULL" } {}
+    $net rename renamed_$serial
+  }
+}
+
 write_verilog -remove_cells $physical $::env(NETLIST)
