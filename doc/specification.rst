@@ -341,7 +341,7 @@ Sub-bin offset
 
 The offset of the vertex of the parabola through a, b, c is
 (a - c) / (2(a - 2b + c)). With D = 2b - a - c and the peak rule,
-b > a and b >= c, so D > 0 and |c - a| <= D. The offset in 1/64 bin is
+b > a and b >= c, so D > 0 and ``|c - a| <= D``. The offset in 1/64 bin is
 
 .. math::
 

@@ -102,7 +102,7 @@ for number, target, spacing, pitch in [
         free -= macros
     scale = pitch / 5.0
     # top metal filler is at least 5 um wide
-    layer_sides = [side for side in sides if side * scale >= 5.0]
+    layer_sides = [side for side in sides if number < 100 or side * scale >= 5.0]
     large = {}
     for side in layer_sides:
         margin = (pitch - side * scale) / 2

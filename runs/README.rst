@@ -63,7 +63,6 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - 585,630
-
    * - r05
      - 9aa22e4, chains not stitched
      - routed, GDS with seal ring and fill; sign-off timing and layout
@@ -75,7 +74,6 @@ means before the clock tree, with estimated parasitics.
      - 0
      - 0 (router)
      - 646,745
-
    * - r06
      - 254b7a4
      - placement; clock tree stopped in the hook under development
@@ -87,15 +85,6 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not recorded
-
-r06 placed the RTL with the accumulator's input register. The limiting path
-is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
--0.368 ns), which moved by 0.23 ns from r04 with no change to the filter: the
-Booth digit selection fans each bin register out to every tap, and its
-buffering depends on where placement puts the taps. Its clock tree stage
-stopped in flow/post_cts.tcl, which was written for one adc_clk root and
-did not yet know the separate capture and report roots (FLW-0957).
-
    * - r07
      - d8d4142, clean checkout
      - placement with the rebuilt grid; check-flow and check-floorplan pass
@@ -107,10 +96,43 @@ did not yet know the separate capture and report roots (FLW-0957).
      - not run
      - not run
      - 589,604
+   * - r08
+     - 22f114a (RTL frozen at dd34ea2)
+     - routed, GDS with seal ring and fill; whole sign-off run
+     - -1.160 / -18.88 (func, slow, extracted)
+     - met
+     - met
+     - met
+     - -0.029 func fast; -0.025 shift and capture slow
+     - 0
+     - 0 (router); kit deck: 9 rules in the fill
+     - 704,620
+   * - r09
+     - 6ed8121 with flow/eco.tcl of the landing
+     - ECO on the routed r08 database; whole sign-off run
+     - -0.288 / -2.67 (func, slow, extracted)
+     - met
+     - met
+     - met
+     - -0.229 shift and capture slow; -0.178 func fast
+     - 0
+     - see r09
+     - see r09
+
+r06 placed the RTL with the accumulator's input register. The limiting path
+is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
+-0.368 ns), which moved by 0.23 ns from r04 with no change to the filter: the
+Booth digit selection fans each bin register out to every tap, and its
+buffering depends on where placement puts the taps. Its clock tree stage
+stopped in flow/post_cts.tcl, which was written for one adc_clk root and
+did not yet know the separate capture and report roots (FLW-0957).
 
 r07 is make place, make check-flow and make check-floorplan from a fresh
 clone of commit d8d4142 into an empty build folder, as CI runs them (15 min).
 Utilization 51.3% with 36,555 placed standard cells and 4,911 scan flops.
 
+r08 and r09 are recorded in r08_first_full_pass.rst and r09_eco.rst.
+
 Records: r01_first_placement.rst, r02_scan_chains.rst, r03_rtl_paths.rst,
-r04_trial_netlist.rst, r05_trial_route.rst.
+r04_trial_netlist.rst, r05_trial_route.rst, r08_first_full_pass.rst,
+r09_eco.rst.

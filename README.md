@@ -8,44 +8,59 @@ finished frame at 140 MHz, finds up to eight echoes per channel, refines each
 to 1/64 bin and sends 64-bit echo records on a byte-wide valid/ready bus. A
 serial register ring on its own clock configures it.
 
-![Placed layout](runs/r04_place.png)
+![Routed layout](runs/r08_route.png)
 
-Placed layout of run r04, commit 9abf75e (standard cells blue, scan flops dark
-blue, macros dark grey, pads and bond pads around the core, grid straps on
-Metal5, TopMetal1 and TopMetal2).
+Routed layout of run r08, commit 22f114a (standard and filler cells blue,
+scan flops dark blue, macros dark grey, pads and bond pads around the core,
+grid straps on Metal5, TopMetal1 and TopMetal2).
+
+## Status
+
+The design is **not signed off**. The RTL is frozen at commit dd34ea2, and
+the floorplan is built to the frozen outline: a core of 1,719.36 x 1,719.90 um
+at 52% utilization of the scan netlist, in a die of 2,440 um square
+(die_area_um2 5,953,600). Later RTL changes need a reason from a report, a
+review or a failing test.
+
+Two whole sign-off runs have been made: r08 on the flow's routed result of
+commit 22f114a, and r09 on that database after the scripted timing repair
+(`make eco`, with the `flow/eco.tcl` and `flow/seal_fill.py` of this
+landing). The figures below are from r09 unless marked. Open: setup and hold
+slack, clock slew at 17 register pins, 4 DRC markers in the fill, and the
+mutant figure.
 
 ## Targets and results
 
-The design is **not signed off**: no whole `signoff` run has been made yet
-(run r05 judged the timing and layout groups of a routed trial), and the
-static IR drop is over its limit. Figures name the run that made
-them (records in `runs/`).
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | bench `+test=virus`, commit 9abf75e |
-| Placed setup, core_clk (7.142 ns) | within 5%: WNS >= -0.36 ns | -0.133 ns (r04); -0.173 ns, TNS -0.70 ns on the current commit's clean build (r07), ideal clocks | r04, r07 |
-| Placed setup, adc_clk (10 ns) | within 5%: WNS >= -0.50 ns | met | r04 |
-| Placed setup, rpt_clk (10 ns) | within 5% | -0.029 ns (ideal clocks) | r04, r07 |
-| Placed setup, ring_clk (100 ns) | within 5% | met | r04 |
-| Setup and hold after routing, every mode and corner | no negative slack | routed trial of older RTL without stitched chains: setup -0.398 ns (func, slow), hold -0.080 ns (func, fast), -2.27 ns (shift and capture); not yet measured on the current RTL | r05 |
-| Instances after scan | about 31,000 | 31,499 standard cells, 10 macros, 72 pads (TAPS 12) | r04 |
-| Utilization | 52% at RTL freeze | 49.9% of the 1,740 um core (scan netlist) | r04 |
-| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | old grid, sign-off on the routed trial: VDD 2.17% (26 mV). Rebuilt grid (commit d8d4142), OpenROAD analysis with the kit's resistances on the trial's database after the clock tree: 3.4 mV VDD, 3.3 mV VSS; not yet judged by a sign-off run | r05 |
-| Idle standard-cell power | at most 15% of the virus | 10.3% (own script, placed, estimated parasitics) | r02 |
-| Scan | eight balanced chains | 8 chains of 608 or 609 flops shift in simulation | r04 |
-| Testbench | all runs pass | 12 of 12 pass on the RTL | commit 254b7a4 |
-| Mutants | 85% of 30 and 70% of 20 caught | the check can't run (tool fault, below); a copy without the sample FIFO in the draw caught 22 of 30 and 20 of 20 | commit 72b2db0 |
-| Coverage | 90% lines and branches | 100% of lines, 97.5% of branches | commit 72b2db0 |
+| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | r09 (bench) |
+| Setup, every mode and corner, extracted | no negative slack | func slow -0.288 ns, 35 endpoints, TNS -2.67 ns (r08: -1.160 ns) | r09 |
+| Hold, every mode and corner, extracted | no negative slack | -0.229 ns (shift and capture, slow), -0.178 ns (func, fast), 50 endpoints (r08: -0.029 ns, 7 endpoints) | r09 |
+| Clock slew at register pins, typical | 150 ps | 309 ps on 17 of 5,316 pins (r08: 293 ps on 23) | r09 |
+| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | worst 157 ps (own script, sign-off parasitics); the clocks check's port items pass | r09 |
+| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 1.78 mV (0.15%), VSS 1.88 mV (0.16%) by the sign-off; the own maps at the 61.5 us virus window read 4.51 and 4.85 mV | r09 |
+| Power at the virus workload | recorded | 33.5 mW (sign-off, whole bench run) | r09 |
+| Instances | about 31,000 | 31,772 standard cells in the scan netlist, 10 macros, 72 pads | r08 |
+| Utilization | 52% at RTL freeze | 51.98% (scan netlist, outline rounded to whole sites and rows) | r08 |
+| DRC (kit deck) | no marker | 4 markers in 3 rules, all in the project's fill: global GatPoly density, Metal2 and Metal3 in two 800 um windows (r08: about 190,000 in 9 rules) | r09 |
+| LVS | pass | pass | r09 |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); the sign-off item counts the ports' bond pad pins, see below | r09 |
+| Testbench | all runs pass | 12 of 12 on the RTL; on the synthesized and the final netlist from three random starts and all ones (gatesim) | r09 |
+| Mutants | 85% of 30 and 70% of 20 caught | 22 of 30 (73.3%) and 19 of 20; the eight survivors are not visible at the pins (r08 record) | r09 |
+| Coverage | 90% lines and branches | pass; in CI from this landing on | r09 |
+| Scan | eight balanced chains | 8 chains of 660 or 661 flops shift in simulation | r08 placement |
+| Idle standard-cell power | at most 15% of the virus | 9.0% (own script, final SPEF, typical corner) | r09 |
 
-Open items are listed in `signoff/pending`.
+Every miss of r09 stands in `signoff/pending` with its figure: setup and
+hold slack, clock slew, DRC in the fill, the mutant figure, and the routing
+layer item below. The records are `runs/r08_first_full_pass.rst` and
+`runs/r09_eco.rst`, and `runs/signoff.csv` holds r09's main figures.
 
-One sign-off check can't serve the design as the tools stand. The mutant check
-builds its bench from the RTL as Yosys writes it, and Yosys writes the sample
-FIFO's indexed part-select write as a negative-offset select that Verilator
-5.046 reads as zero, so 11 of the 12 runs fail with no mutant on while the RTL
-passes all 12. The item stays open with a `tool:` reason; the bench on the RTL
-and the coverage check stand in for it until the tools are mended.
+One sign-off item can't serve this design. The routing check counts every
+signal port as a net above Metal5, because a port's pin lies on its bond pad
+in TopMetal2, where the package connects. No signal wire is routed above
+Metal5; `scripts/signal_layers` checks that on the final database and stands
+in for the item, which stays open with a `tool:` reason.
 
 ## Building
 
@@ -57,10 +72,16 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, flow through placement, its checks and the scan shift simulation (what `.ci/run` calls) |
+| `make ci` | the test command: bench, coverage, mutants, flow through placement, its checks and the scan shift simulation (what `.ci/run` calls) |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
+| `make cts`, `make grt`, `make route`, `make final` | the later stages; `final` writes the GDS with seal ring and fill |
+| `make eco` | timing repair on the routed database (`flow/eco.tcl`) as the variant `eco`, with its own final report and GDS; the sign-off configuration judges this variant |
 | `make check-flow` | fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make idle-ratio`, `make ir-maps` | idle over virus standard-cell power, and the static drop maps of VDD and VSS at both loads, on the latest database of the flow |
+| `make port-skew` | clock arrival at the port registers of the final layout, with the sign-off's slow and fast parasitics from `SIGNOFF_OUT` |
+| `make signoff` | builds HEAD to GDS in a fresh clone under `build/release/`, signs it off and runs the project's measurements there, with a pass or fail for each in the clone's `build/checks/summary.txt` |
+| `scripts/signal_layers DATABASE.odb` | counts signal and clock wires above Metal5 |
 | `python3 model/make_cases.py` | rewrites the test cases from the reference model |
 
 `build/` holds every generated file and is not part of the repository.
