@@ -71,6 +71,67 @@ Sign-off
      - 9 rules, about 190,000 markers, all in the fill
      - 3 rules, 4 markers, all in the fill
 
+Worst slack by clock, mode and corner (ns), from the sign-off's reports; a
+dash marks a clock that the mode does not define. TNS is given where the
+item failed, over all clocks of the mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - core_clk setup / hold
+     - adc_clk setup / hold
+     - rpt_clk setup / hold
+     - ring_clk setup / hold
+     - TNS setup / hold
+   * - func, slow
+     - -0.288 / -0.157
+     - 0.581 / 0.036
+     - 0.314 / 2.257
+     - 45.755 / 0.397
+     - -2.67 / -0.51
+   * - func, typical
+     - 2.623 / -0.164
+     - 2.916 / -0.018
+     - 2.311 / 0.838
+     - 47.184 / 0.226
+     - 0 / -0.73
+   * - func, fast
+     - 3.343 / -0.178
+     - 3.703 / -0.055
+     - 3.418 / 0.074
+     - 47.120 / 0.134
+     - 0 / -3.19
+   * - shift, slow
+     - 7.882 / -0.229
+     - -
+     - -
+     - -
+     - 0 / -0.74
+   * - shift, typical
+     - 10.724 / -0.164
+     - -
+     - -
+     - -
+     - 0 / -0.86
+   * - shift, fast
+     - 12.093 / -0.178
+     - -
+     - -
+     - -
+     - 0 / -3.29
+   * - capture, slow, typical, fast
+     - as shift
+     - -
+     - -
+     - -
+     - as shift
+
+The bounded crossing paths (set_max_delay) have 0.727 ns left at the slow
+corner in shift and capture and 3.871 ns in functional mode. Global routing
+overflow was 0 in r08, and the ECO's routing ended with 0 violations. The
+sign-off counts 706,150 um2 of standard cells after the ECO (704,620 in r08).
+
 The setup repair worked where it was aimed: the accumulator clock gate enable
 and the spread sum left the list of worst paths, and the worst is now an SRAM
 read (u_bank_c2_p1 A_DOUT[16] to accumulator 2's read_data1). The clock net
