@@ -111,3 +111,9 @@ load_ff = 10000
 [[goal]]
 figure = "bench_max_frame_cycles"
 max = 2200
+
+# outline fixed at RTL freeze: core 1,719.36 x 1,719.90 um at 52% utilization
+# of the scan netlist inside the pad ring, in a 2,440 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 5953600

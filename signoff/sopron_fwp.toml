@@ -146,5 +146,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches (sg13g2_dllrq_1) join two clock trees on a scan chain. Each is transparent while the clock of the register before it is low, so the register after it takes the bit half a cycle later whatever the skew between the trees. Their reset is tied high, and in functional operation they feed only scan inputs."
 
+# power and static drop over the power virus window alone, which the bench
+# run prints as FIGURE lines; the whole run includes its reset, the ring
+# setup and the frames before the window
 [power]
 workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
