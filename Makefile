@@ -157,6 +157,21 @@ port-skew:
 	scripts/port_skew $(ECO_RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
+# hand-off views of the final layout (LEF abstract, Liberty models, netlists,
+# SPEF and SDC), each read back once, and the pinout document
+FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
+SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+VIEWS_DIR ?= build/views
+
+.PHONY: views pinout
+
+views:
+	scripts/write_views $(FINAL_ODB) $(SPEF_DIR) $(VIEWS_DIR)
+
+# RUN_NAME is the run that built the database, as in make pinout RUN_NAME=r12
+pinout:
+	scripts/pinout $(FINAL_ODB) $(or $(RUN_NAME),$(error RUN_NAME names no run)) doc/pinout.rst
+
 # HEAD from a fresh clone in build/release: the flow to GDS, the sign-off and
 # the measurements above, with a summary of every item in its build/checks
 .PHONY: signoff
