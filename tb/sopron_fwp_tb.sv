@@ -33,6 +33,7 @@ module sopron_fwp_tb;
 
   localparam int PATTERN_IDLE = -1;
   localparam int PATTERN_ZERO = -2;
+  localparam int PATTERN_ECHO = -3;
 
   localparam int READY_HIGH   = 0;
   localparam int READY_LOW    = 1;
@@ -332,12 +333,22 @@ module sopron_fwp_tb;
     return word;
   endfunction
 
+  // the same echo on every channel, centred on bin 300
+  function automatic logic [7:0] echo_code(input int bin);
+    real distance;
+    distance = real'(bin - 300) / 8.0;
+    return 8'($rtoi(10.5 + 200.0 * $exp(-0.5 * distance * distance)));
+  endfunction
+
   function automatic logic [31:0] bin_word(input int pattern, input int bin);
     if (pattern >= 0) begin
       return shot_memory[pattern * BINS + bin];
     end
     if (pattern == PATTERN_ZERO) begin
       return 32'd0;
+    end
+    if (pattern == PATTERN_ECHO) begin
+      return {4{echo_code(bin)}};
     end
     return idle_word();
   endfunction
@@ -1795,6 +1806,62 @@ module sopron_fwp_tb;
     read_check(THRESHOLD, 16'h003C, "THRESHOLD after frames for other dies");
   endtask
 
+  // core_clk runs below the sample rate over bins first to last of the second
+  // shot of a frame, so that every sample FIFO fills and drops writes. The
+  // channels carry the same samples and drop the same writes, so each must
+  // report exactly the records of channel 0.
+  task automatic overflow_trial(input real slow_period, input int first, input int last);
+    int          start;
+    int          count [4];
+    int          base;
+    bit          same;
+    logic [63:0] record;
+    logic [63:0] wanted;
+    core_reset_pulse();
+    record_mode = KEEP_COLLECT;
+    collected.delete();
+    start = shots_started;
+    for (int i = 0; i < case_n; i++) begin
+      shot_queue.push_back(make_shot(PATTERN_ECHO, 0, 1, -1, 0.0));
+    end
+    wait (shots_started == start + 2);
+    wait_bin(first);
+    core_half = slow_period / 2.0;
+    wait_bin(last);
+    core_half = core_period / 2.0;
+    wait_shots_done();
+    #(24000.0);
+    record_mode = KEEP_CHECK;
+
+    count = '{0, 0, 0, 0};
+    same = 1'b1;
+    foreach (collected[i]) begin
+      record = collected[i];
+      count[record[50:49]]++;
+      if (i > 0 && record[50:49] < collected[i-1][50:49]) begin
+        same = 1'b0;
+      end
+    end
+    for (int c = 1; c < 4; c++) begin
+      same &= count[c] == count[0];
+    end
+    for (int c = 1; c < 4 && same; c++) begin
+      base = c * count[0];
+      for (int j = 0; j < count[0]; j++) begin
+        wanted = collected[j];
+        wanted[50:49] = 2'(c);
+        if (collected[base + j] !== wanted) begin
+          same = 1'b0;
+          $display("record FAIL channel %0d record %016h where %016h was due", c, collected[base + j], wanted);
+        end
+      end
+    end
+    check(count[0] > 0 && same,
+          $sformatf("sample FIFOs overrun at core_clk %0.1f ns over bins %0d to %0d, records a channel %0d/%0d/%0d/%0d, all alike",
+                    slow_period, first, last, count[0], count[1], count[2], count[3]));
+    read_check(FRAMES, 16'h0001, "FRAMES after the overrun");
+  endtask
+
   task automatic test_spacing();
     real periods [3] = '{9.1, 7.4, 14.3};
     real jitters [3] = '{0.4, 0.2, 0.6};
@@ -1817,6 +1884,10 @@ module sopron_fwp_tb;
     end
     adc_mean = 10.0;
     adc_jitter = 0.0;
+
+    // sample FIFO overrun
+    overflow_trial(20.0, 250, 290);
+    overflow_trial(31.0, 100, 160);
   endtask
 
   // run
