@@ -49,6 +49,12 @@ export CORE_AREA = 360 359.1 2079.36 2079
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad.tcl
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+# The platform's layer values are a fit to other designs, with Metal5 at
+# 0.086 fF/um where this layout extracts 0.197 and Metal2 at 5.8 times the
+# kit's resistance. With the kit's values, global routing's estimate of r12's
+# 100 worst endpoints came within 0.17 ns of the sign-off's on average,
+# against 1.30 ns with the platform's (run r18).
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # The floorplan stores the layer settings in the database; the global route
 # step applies them again, so that a change to them takes effect there
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
@@ -57,11 +63,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # ports connect straight to the pads
 export DONT_BUFFER_PORTS = 1
-# Global routing weighs each layer's resistance: Metal2 has four times the
-# resistance of Metal4 for each micron, and with the stock layer assignment
-# long nets stayed on Metal2 and Metal3 (Metal4 and Metal5 8% used), so that
-# global routing's repair ended at -0.682 ns; with it, -0.370 ns and 60 hold
-# buffers instead of 363 (run r11).
+# Global routing weighs each layer's resistance. With the platform's layer
+# values, which give Metal2 four times the resistance of Metal4, long nets
+# moved up from Metal2 and Metal3 and global routing's repair ended at
+# -0.370 ns rather than -0.682 ns (run r11). The kit's values give Metal2 to
+# Metal5 one resistance, so the setting now weighs little.
 export ENABLE_RESISTANCE_AWARE = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

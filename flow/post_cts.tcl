@@ -365,92 +365,126 @@ foreach entry $far_nets {
 utl::info FLW 963 "$split buffers ahead of distant clock sinks."
 update_arrivals
 
-# adc_clk branches
-# The capture branch reaches its pad registers without a clock gate, the
-# report branch through the transmitter's gate, so the capture registers
-# come out early. Buffers ahead of the branch point of the capture pad
-# registers bring both groups to one mean arrival, so that every port
-# register stays within 300 ps of the clock's mean.
-set capture [concat [port_registers adc_ch*] [port_registers adc_shot]]
-set report [port_registers rpt_*]
-set paths {}
-foreach iterm $capture {
-  lappend paths [clock_path $iterm]
-}
-set common [lindex $paths 0]
-foreach path $paths {
-  set length 0
-  while { $length < [llength $common] && [lindex $common $length] == [lindex $path $length] } {
-    incr length
+# adc_clk port registers
+# The pad registers and the transmitter's output registers sit on branches
+# without a clock gate, while most adc_clk registers (sample FIFOs, capture
+# logic) lie behind the capture clock gate and come out about 0.5 ns later.
+# In run r12 the port registers were 0.35 to 0.37 ns ahead of the clock's
+# mean arrival at the slow corner, against the 0.30 ns that the ports allow.
+# On each leaf net, buffers ahead of the port registers bring them to the
+# mean arrival of every adc_clk register.
+proc adc_clk_mean { } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock adc_clk -clock_pins] {
+    if { [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
+      continue
+    }
+    set arrival [corner_arrival $pin slow max adc_clk]
+    if { $arrival == {} } {
+      continue
+    }
+    set sum [expr { $sum + $arrival }]
+    incr count
   }
-  set common [lrange $common 0 [expr { $length - 1 }]]
-}
-if { [llength $common] == 0 } {
-  utl::error FLW 957 "The capture pad registers share no clock branch."
-}
-set branch_pins {}
-foreach path $paths iterm $capture {
-  set below [lindex $path [llength $common]]
-  if { $below == {} } {
-    dict set branch_pins $iterm 1
-  } else {
-    dict set branch_pins [signal_iterm [[$below getFirstOutput] getInst] 0] 1
+  if { $count == 0 } {
+    utl::error FLW 957 "No adc_clk register has a propagated arrival."
   }
-}
-set load_pins {}
-foreach iterm [dict keys $branch_pins] {
-  lappend load_pins [sta_pin $iterm]
+  return [list [expr { $sum / $count }] $count]
 }
 
-set branch_cell sg13g2_buf_4
-proc capture_buffers { } {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match clkbuf_capture* [$inst getName]] } {
-      lappend names [$inst getName]
-    }
+# port registers found by timing through pads, hold buffers and the scan
+# output multiplexers, and kept where adc_clk clocks them
+set port_leaves {}
+set port_pins [concat \
+  [get_fanout -from [get_ports {adc_ch* adc_shot rpt_ready}] -endpoints_only -trace_arcs enabled] \
+  [get_fanin -to [get_ports {rpt_data* rpt_valid}] -startpoints_only -trace_arcs enabled]]
+foreach pin $port_pins {
+  if { [$pin is_top_level_port] || [get_property $pin lib_pin_name] in {SCD SCE} } {
+    continue
   }
-  return $names
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set clock [$inst findITerm CLK]
+  if { $clock == "NULL" || ![is_register $inst] || [corner_arrival [sta_pin $clock] slow max adc_clk] == {} } {
+    continue
+  }
+  set net [[$clock getNet] getName]
+  if { ![dict exists $port_leaves $net] || $clock ni [dict get $port_leaves $net] } {
+    dict lappend port_leaves $net $clock
+  }
 }
-set gap [expr { [mean_arrival $report] - [mean_arrival $capture] }]
-set start $gap
-set count 1
-set inserted 0
-while { $gap > 30e-12 && $inserted < 12 } {
-  set existing [capture_buffers]
-  for { set index 0 } { $index < $count } { incr index } {
-    insert_buffer -buffer_cell $branch_cell -load_pins $load_pins \
-      -buffer_name clkbuf_capture -net_name clknet_capture
+if { [dict size $port_leaves] == 0 } {
+  utl::error FLW 964 "No adc_clk register found at the sample and report ports."
+}
+
+# With test_mode free, the transmitter's registers are also reached by
+# core_clk through the root multiplexer, later than by adc_clk, so the
+# arrivals here are adc_clk's alone.
+proc port_offsets { leaves mean } {
+  set offsets {}
+  dict for {net iterms} $leaves {
+    set sum 0.0
+    foreach iterm $iterms {
+      set sum [expr { $sum + [corner_arrival [sta_pin $iterm] slow max adc_clk] }]
+    }
+    dict set offsets $net [expr { $mean - $sum / [llength $iterms] }]
   }
-  incr inserted $count
-  update_arrivals
-  set before $gap
-  set gap [expr { [mean_arrival $report] - [mean_arrival $capture] }]
-  # a step that overshoots further than the gap it closed is taken back
-  if { abs($gap) > abs($before) } {
-    set added {}
-    foreach name [capture_buffers] {
-      if { $name ni $existing } {
-        lappend added $name
+  return $offsets
+}
+
+set port_buffer sg13g2_buf_2
+set tolerance 0.08e-9
+lassign [adc_clk_mean] mean register_count
+set offsets [port_offsets $port_leaves $mean]
+set start [tcl::mathfunc::max {*}[dict values $offsets]]
+set steps {}
+set inserted 0
+for { set pass 0 } { $pass < 6 } { incr pass } {
+  set added 0
+  dict for {net offset} $offsets {
+    if { $offset <= $tolerance } {
+      continue
+    }
+    # one buffer first, then as many as the measured step allows
+    set count 1
+    if { [dict exists $steps $net] } {
+      lassign [dict get $steps $net] before count
+      if { $before - $offset > 0 } {
+        set step [expr { ($before - $offset) / $count }]
+        set count [expr { max(1, int(floor(($offset - $tolerance / 2) / $step))) }]
       }
     }
-    if { [llength $added] != $count } {
-      utl::error FLW 964 "Found [llength $added] of $count new capture branch buffers."
+    dict set steps $net [list $offset $count]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    set iterms [dict get $port_leaves $net]
+    foreach iterm $iterms {
+      lappend pins [sta_pin $iterm]
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
     }
-    remove_buffers {*}$added
-    incr inserted -$count
-    update_arrivals
-    set gap [expr { [mean_arrival $report] - [mean_arrival $capture] }]
+    set centre [list [ord::dbu_to_microns [expr { $sum_x / [llength $iterms] }]] \
+      [ord::dbu_to_microns [expr { $sum_y / [llength $iterms] }]]]
+    for { set index 0 } { $index < $count } { incr index } {
+      insert_buffer -buffer_cell $port_buffer -load_pins $pins -location $centre \
+        -buffer_name clkbuf_port -net_name clknet_port
+    }
+    incr added $count
+  }
+  if { $added == 0 } {
     break
   }
-  set step [expr { ($before - $gap) / $count }]
-  if { $step <= 0 } {
-    break
-  }
-  set count [expr { max(1, int(floor($gap / $step))) }]
+  incr inserted $added
+  update_arrivals
+  lassign [adc_clk_mean] mean register_count
+  set offsets [port_offsets $port_leaves $mean]
 }
-utl::info FLW 955 [format "%d buffers ahead of %d capture branches, the report registers' mean %.0f ps after the capture registers' (%.0f before)." \
-  $inserted [llength $load_pins] [expr { $gap * 1e12 }] [expr { $start * 1e12 }]]
+set early [tcl::mathfunc::max {*}[dict values $offsets]]
+set late [tcl::mathfunc::min {*}[dict values $offsets]]
+utl::info FLW 955 [format "%d buffers ahead of the port registers on %d leaf nets, which lie %.0f to %.0f ps ahead of the mean of %d adc_clk registers (up to %.0f before)." \
+  $inserted [dict size $port_leaves] [expr { $late * 1e12 }] [expr { $early * 1e12 }] $register_count [expr { $start * 1e12 }]]
 
 # macro clock pins
 # Each macro port gets a buffer of its own beside its clock pins, fed from a
@@ -598,6 +632,53 @@ foreach macro [$block getInsts] {
   }
 }
 utl::info FLW 962 "Buffered $buffered SRAM outputs with distant loads."
+
+# SRAM inputs
+# A long wire into an SRAM input reached 0.627 ns of slew at the slow corner
+# against the SRAM's own limit of 0.595 ns (run r12, report_hi A_DIN[19],
+# from a buf_2 that placement's repair had added), which the repair's
+# estimate did not show. Each SRAM input whose driver lies more than 150 um
+# away gets a buffer beside the pin.
+set buffered 0
+foreach macro [$block getInsts] {
+  if { ![[$macro getMaster] isBlock] } {
+    continue
+  }
+  set box [$macro getBBox]
+  set far_pins {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [[$driver getInst] getLocation] x y
+    if { abs($x - $pin_x) + abs($y - $pin_y) > $far } {
+      dict lappend far_pins [$net getName] $iterm
+    }
+  }
+  dict for {net_name iterms} $far_pins {
+    set pins {}
+    set sum_x 0
+    foreach iterm $iterms {
+      lappend pins [sta_pin $iterm]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set sum_x [expr { $sum_x + $pin_x }]
+    }
+    set pin_x [expr { $sum_x / [llength $iterms] }]
+    set offset [ord::microns_to_dbu 8.0]
+    set y [expr { $pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $offset : [$box yMax] + $offset }]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $y]] \
+      -buffer_name sram_input -net_name sram_input_net
+    incr buffered
+  }
+}
+utl::info FLW 965 "Buffered $buffered SRAM inputs with distant drivers."
 
 # report bus
 # With both corners in one session, rpt_clk takes its latency up to the pad
