@@ -302,10 +302,12 @@ update_arrivals
 # Leaf nets of sparse trees (the free capture clock's synchronizers, a few in
 # each channel) reached sinks up to 1,100 um from their buffer, and the wire's
 # resistance gave those sinks up to 0.30 ns of slew at the typical corner,
-# against the limit of 0.15 ns (run r08). Sinks further than 300 um from
+# against the limit of 0.15 ns (run r08). Sinks further than 200 um from
 # their buffer are grouped, each group within 150 um of its furthest member,
-# and each group gets a buffer at its centre.
-set far_sink [ord::microns_to_dbu 300.0]
+# and each group gets a buffer at its centre. At 300 um, two synchronizer
+# registers 289 and 294 um from a buf_16 whose net carried 1,189 um of wire
+# reached 162 ps (run r19).
+set far_sink [ord::microns_to_dbu 200.0]
 set group_radius [ord::microns_to_dbu 150.0]
 set split 0
 set far_nets {}
