@@ -195,6 +195,39 @@ means before the clock tree, with estimated parasitics.
      - 0
      - 0 (router)
      - not recorded
+   * - r17
+     - 1babed1, fresh clone (make signoff)
+     - two ECO rounds, GDS with seal ring and fill; whole sign-off run; own scripts
+     - +0.120 / 0 (func, slow, extracted)
+     - met
+     - met
+     - met
+     - +0.047 (fast)
+     - 0
+     - 0 (router); kit deck: 0
+     - 695,986
+   * - r18
+     - r12's databases; trials from r12's placement with the changes of af8dd4d
+     - comparison of estimates; clock tree; global routing
+     - -0.486 (global routing, kit wire values, estimate)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - not recorded
+   * - r19
+     - af8dd4d, fresh clone (make signoff)
+     - two ECO rounds, GDS with seal ring and fill; whole sign-off run; own scripts; views
+     - +0.115 / 0 (func, slow, extracted)
+     - met
+     - met
+     - met
+     - +0.076 (fast)
+     - 0
+     - 0 (router); kit deck: 0
+     - 700,083
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -210,9 +243,11 @@ Utilization 51.3% with 36,555 placed standard cells and 4,911 scan flops.
 
 r08 and r09 are recorded in r08_first_full_pass.rst and r09_eco.rst, r10 in
 r10_eco_trial.rst, r11 in r11_clock_tree.rst, r12 in r12_release.rst, and
-r13 to r16 in r13_after_release.rst.
+r13 to r16 in r13_after_release.rst, r17 in r17_release.rst, r18 in
+r18_correlation.rst and r19 in r19_release.rst.
 
 Records: r01_first_placement.rst, r02_scan_chains.rst, r03_rtl_paths.rst,
 r04_trial_netlist.rst, r05_trial_route.rst, r08_first_full_pass.rst,
 r09_eco.rst, r10_eco_trial.rst, r11_clock_tree.rst, r12_release.rst,
-r13_after_release.rst.
+r13_after_release.rst, r17_release.rst, r18_correlation.rst,
+r19_release.rst.

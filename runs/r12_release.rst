@@ -88,15 +88,18 @@ Worst slack by mode and corner (ns), setup / hold:
      - +2.286 / +0.103
      - +3.312 / -0.011
    * - shift
-     - +0.828 / +0.149
-     - +3.363 / +0.101
-     - +4.792 / -0.011
+     - +1.390 / +0.149
+     - +3.667 / +0.101
+     - +4.915 / -0.011
    * - capture
-     - +0.828 / +0.149
-     - +3.363 / +0.101
-     - +4.792 / -0.011
+     - +1.390 / +0.149
+     - +3.667 / +0.101
+     - +4.915 / -0.011
 
-The hold miss is one scan path, u_filter.tap_values[95] to accumulator 0's
+In shift and capture the worst recovery check (rst_n to the filter's
+resets, +0.828 ns at the slow corner) lies below the setup figure given
+here; an earlier version of this table gave the recovery figures in place of
+setup. The hold miss is one scan path, u_filter.tap_values[95] to accumulator 0's
 read_data0[27] SCD; the ECO's hold repair had read +0.051 ns for it in its
 session. A second ECO round from the first round's sign-off parasitics, hold
 only with a 0.08 ns margin, was tried on the working build (52 hold
@@ -132,7 +135,7 @@ build/checks:
      - pass: 0 of 39,671 routed nets with wire above Metal5; 52 bond pad
        pins listed
    * - idle ratio (final SPEF, typical corner)
-     - pass: 9.2% (standard cells 1.82 mW idle against 26.26 mW at the
+     - pass: 9.2% (standard cells 5.86 mW idle against 63.71 mW at the
        virus window; macros and pads left out)
    * - IR maps (kit resistances, typical corner)
      - pass: virus window 74.6 mW, VDD 4.13 mV (0.34%), VSS 4.52 mV (0.38%);
@@ -140,7 +143,7 @@ build/checks:
    * - port skew (sign-off parasitics)
      - FAIL at the slow corner: adc_ch2, adc_ch3, adc_shot, report and
        rpt_ready 351 to 370 ps from the mean arrival of all 723 adc_clk
-       registers (limit 300 ps, DR-18); pass at the fast corner, 177 ps at
+       registers (limit 300 ps, DR-18); pass at the fast corner, 179 ps at
        most
 
 The port skew script measures each port group against the mean of every
