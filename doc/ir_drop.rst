@@ -8,7 +8,7 @@ This section gives the static drop of both rails at the power virus and at
 idle on the final layout.
 
 The figures and maps were made by ``scripts/ir_maps`` on the final database
-of run r12, which is that of commit 322bf89
+of run r19, which is that of commit af8dd4d
 (``flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb`` of its release
 build).
 
@@ -28,7 +28,7 @@ The activity comes from the bench's runs ``test=virus`` and ``test=idle`` on
 the netlist of the database. ``scripts/activity`` traces SAIF over the window
 that each run prints in its FIGURE lines (``virus_from_ns`` to
 ``virus_to_ns``, ``idle_from_ns`` to ``idle_to_ns``), with core_clk at
-7.142 ns. In run r12 the virus window is 357,308 to 418,808 ns and the idle
+7.142 ns. In run r19 the virus window is 357,308 to 418,808 ns and the idle
 window 354,723 to 394,723 ns.
 
 OpenSTA computes the power of every instance from the typical Liberty models
@@ -97,7 +97,7 @@ Results
 
 Powers are in mW and drops in mV. The limit column is the specification's.
 
-.. list-table:: VDD, run r12
+.. list-table:: VDD, run r19
    :header-rows: 1
 
    * - Analysis
@@ -108,123 +108,122 @@ Powers are in mW and drops in mV. The limit column is the specification's.
      - Limit
      - Worst pin, at (x, y) um
    * - virus
-     - 63.71
+     - 64.47
      - 10.83
-     - 4.13
-     - 0.34%
-     - 19.2
-     - clkbuf_5_4_0_u_core.acc_clk (852, 929)
-   * - virus x1.25
-     - 79.64
-     - 13.53
-     - 5.17
-     - 0.43%
-     - 24.0
-     - clkbuf_5_4_0_u_core.acc_clk (852, 929)
-   * - virus, no SRAM
-     - 63.71
-     - 0.00
-     - 3.77
-     - 0.31%
-     -
-     - clkbuf_5_4_0_u_core.acc_clk (852, 929)
-   * - idle
-     - 5.86
-     - 0.00
-     - 1.27
-     - 0.11%
-     - 19.2
-     - clkbuf_5_4_0_core_clk_core_regs (666, 929)
-
-.. list-table:: VSS, run r12
-   :header-rows: 1
-
-   * - Analysis
-     - Cells
-     - SRAM (Liberty)
-     - Worst drop
-     - Share of 1.2 V
-     - Limit
-     - Worst pin, at (x, y) um
-   * - virus
-     - 63.71
-     - 10.83
-     - 4.52
+     - 4.51
      - 0.38%
      - 19.2
-     - clkbuf_5_4_0_u_core.acc_clk (852, 926)
+     - clkbuf_5_4_0_u_core.acc_clk (846, 929)
    * - virus x1.25
-     - 79.64
+     - 80.59
      - 13.53
      - 5.64
      - 0.47%
      - 24.0
-     - clkbuf_5_4_0_u_core.acc_clk (852, 926)
+     - clkbuf_5_4_0_u_core.acc_clk (846, 929)
    * - virus, no SRAM
-     - 63.71
+     - 64.47
      - 0.00
      - 4.17
      - 0.35%
      -
-     - clkbuf_5_4_0_u_core.acc_clk (852, 926)
+     - clkbuf_5_10_0_u_core.acc_clk (713, 1475)
    * - idle
-     - 5.86
+     - 5.81
      - 0.00
-     - 1.36
+     - 1.27
      - 0.11%
      - 19.2
-     - clkbuf_2_3_0_u_core.cap_clk_free_regs (723, 926)
+     - clkbuf_5_4_0_core_clk_core_regs (812, 929)
 
-In run r12, at 1.25 times the virus power, the worst drop is 5.17 mV on VDD
-and 5.64 mV on VSS, less than a quarter of the 24 mV limit. The SRAM's
-Liberty power accounts for 0.36 mV of the worst drop on VDD and 0.35 mV on
-VSS.
+.. list-table:: VSS, run r19
+   :header-rows: 1
 
-The sign-off's own drop check of run r12 averages the power over the whole
-``test=virus`` run (33.5 mW) and reports 1.71 mV on VDD and 1.83 mV on VSS.
-The figures here use the virus window alone.
+   * - Analysis
+     - Cells
+     - SRAM (Liberty)
+     - Worst drop
+     - Share of 1.2 V
+     - Limit
+     - Worst pin, at (x, y) um
+   * - virus
+     - 64.47
+     - 10.83
+     - 4.93
+     - 0.41%
+     - 19.2
+     - clkbuf_5_4_0_u_core.acc_clk (846, 926)
+   * - virus x1.25
+     - 80.59
+     - 13.53
+     - 6.17
+     - 0.51%
+     - 24.0
+     - clkbuf_5_4_0_u_core.acc_clk (846, 926)
+   * - virus, no SRAM
+     - 64.47
+     - 0.00
+     - 4.59
+     - 0.38%
+     -
+     - clkbuf_5_4_0_u_core.acc_clk (846, 926)
+   * - idle
+     - 5.81
+     - 0.00
+     - 1.21
+     - 0.10%
+     - 19.2
+     - clkbuf_5_4_0_core_clk_core_regs (812, 926)
+
+In run r19, at 1.25 times the virus power, the worst drop is 5.64 mV on VDD
+and 6.17 mV on VSS, about a quarter of the 24 mV limit. The SRAM's Liberty
+power accounts for 0.34 mV of the worst drop on each rail.
+
+The sign-off's own drop check of run r19 takes the same virus window, with
+the pads' power left out of the drop, and reports 4.45 mV on VDD and
+4.86 mV on VSS. Until run r17 it averaged the power over the whole
+``test=virus`` run (r12: 33.5 mW, 1.71 and 1.83 mV).
 
 Worst point
 -----------
 
-In run r12 the worst pin on both rails is ``clkbuf_5_4_0_u_core.acc_clk``, a
-buffer in the clock tree of ``u_core.acc_clk``. It lies in the 198 um gap between the bank pairs
-of channels 1 and 2 in the west column, 41 um below the outline of
-``u_core.u_bank_c1_p0.u_macro`` (44 um on VSS) and 157 um above
-``u_core.u_bank_c2_p1.u_macro``, within the macros' span in x. The nearest
-cell of the accumulation logic (``u_core.g_accumulate*`` and
-``u_core.u_bank_*``) is 17 um away (14 um on VSS), and the nearest
-``u_core.u_filter`` cell 25 um (22 um on VSS).
+In run r19 the worst pin on both rails is ``clkbuf_5_4_0_u_core.acc_clk``, a
+buffer in the clock tree of ``u_core.acc_clk``. It lies in the 198 um gap
+between the bank pairs of channels 1 and 2 in the west column, 41 um below
+the outline of ``u_core.u_bank_c1_p0.u_macro`` (44 um on VSS), within the
+macros' span in x. The nearest cell of the accumulation logic
+(``u_core.g_accumulate*`` and ``u_core.u_bank_*``) is 48 um away (47 um on
+VSS), and the nearest ``u_core.u_filter`` cell 21 um (18 um on VSS).
 
 The worst cluster is taken as every load pin within 5% of the worst drop in a
 200 um window around the worst point. The filter's cell cloud is the box that
 holds the middle 90% of the 1,364 ``u_core.u_filter`` cells in x and in y,
-from (817, 822) to (1552, 2032) um.
+from (817, 822) to (1532, 2032) um.
 
-.. list-table:: Worst cluster at the virus power, run r12
+.. list-table:: Worst cluster at the virus power, run r19
    :header-rows: 1
 
    * - Figure
      - VDD
      - VSS
    * - pins in the cluster
-     - 11
-     - 12
+     - 2
+     - 15
    * - extent, um
-     - (765, 923) to (946, 930)
-     - (852, 926) to (946, 927)
+     - (812, 929) to (846, 929)
+     - (773, 926) to (889, 927)
    * - clock buffers, filter, accumulation, other cells
-     - 7, 0, 0, 4
-     - 8, 0, 0, 4
+     - 2, 0, 0, 0
+     - 8, 0, 0, 7
    * - pins within 5% outside the window
-     - 29
-     - 16
+     - 36
+     - 0
    * - filter cells in the window
-     - 28
-     - 28
+     - 31
+     - 31
    * - filter cell density against the cloud's mean
-     - 0.56
-     - 0.56
+     - 0.61
+     - 0.61
    * - Metal5 straps in the window
      - 6, 12.0 um wide (6.0%)
      - 7, 12.2 um wide (6.1%)
@@ -232,25 +231,25 @@ from (817, 822) to (1552, 2032) um.
      - 42 of 476 (8.8%)
      - 44 of 477 (9.2%)
 
-The worst point lies inside the filter's box, 35 um from its west edge and
+The worst point lies inside the filter's box, near its west edge and about
 107 um above its south edge, but not in the filter's cell cloud proper. The
-cluster holds no filter cell, and the filter's cells around it are about half
-as dense as over the box. The cluster is a row of clock buffers of
-``u_core.acc_clk``, ``core_clk`` and ``u_core.cap_clk`` with four other
-cells, in the standard cell row between the two bank pairs.
+cluster holds no filter cell, and the filter's cells around it are about
+0.6 times as dense as over the box. The cluster is a row of clock buffers
+of ``u_core.acc_clk`` and ``core_clk`` with other cells, in the standard
+cell row between the two bank pairs.
 
 A Metal5 track counts as taken where a wire of minimum width on it would be
 closer to a VDD or VSS strap than the minimum spacing. In the database of
-run r12 the Metal5 straps are 2 um wide at a 60.9 um pitch for each net, so
+run r19 the Metal5 straps are 2 um wide at a 60.9 um pitch for each net, so
 the grid takes about a tenth of the Metal5 tracks over the cluster.
 
 Idle power
 ----------
 
-At idle the standard cells take 5.86 mW against 63.71 mW at the power virus,
-a ratio of 9.2%. The macros take less than 0.01 mW at idle. The ratio counts
+At idle the standard cells take 5.81 mW against 64.47 mW at the power virus,
+a ratio of 9.0%. The macros take less than 0.01 mW at idle. The ratio counts
 the standard cells alone, as ``scripts/idle_ratio`` does, and that script
-gives the same 9.2% on run r12.
+gives the same 9.0% on run r19.
 
 Maps
 ----
@@ -259,23 +258,23 @@ Each map shows the worst supply pin drop in every 10 um square, from blue at
 0 mV to red at the map's own worst drop, so the scales differ between maps.
 White outlines are the macros, the dashed outline is the filter's cell cloud,
 and the ring marks the worst load pin. Dark grey squares hold no supply pin.
-The four maps come from run r12.
+The four maps come from run r19.
 
 .. figure:: images/ir_VDD_virus.png
 
-   VDD at the power virus, run r12.
+   VDD at the power virus, run r19.
 
 .. figure:: images/ir_VSS_virus.png
 
-   VSS at the power virus, run r12.
+   VSS at the power virus, run r19.
 
 .. figure:: images/ir_VDD_idle.png
 
-   VDD at idle, run r12.
+   VDD at idle, run r19.
 
 .. figure:: images/ir_VSS_idle.png
 
-   VSS at idle, run r12.
+   VSS at idle, run r19.
 
 The script writes the maps into its map folder. The release build runs it as
 its ir-maps item, which leaves them in ``ir_maps`` of the release build
@@ -288,7 +287,7 @@ folder, and they are copied into the documents with
    done
 
 where HASH is the commit of the run. The pictures above were made by the
-script on the database of run r12 in the same way.
+script on the database of run r19 in the same way.
 
 Not modelled
 ------------

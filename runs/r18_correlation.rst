@@ -1,5 +1,5 @@
 r18: flow estimate against the sign-off, port registers, SRAM inputs
-===================================================================
+====================================================================
 
 Run r18 covers three changes to the flow, each judged at the stage that
 shows it: the wire values behind the flow's estimates (on r12's own
