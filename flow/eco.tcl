@@ -41,9 +41,41 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock nets are left as the tree step built them: buffers added here judged
-# slew at the slow corner, and their new nets had no parasitics for the hold
-# repair below (run r09).
+# adc_clk port registers (DR-18)
+# The tree step brings the port registers to the mean arrival of every adc_clk
+# register by the placement estimate, but on the routed layout the mean moved
+# further from them: in run r19 the report and rpt_ready registers lay 383 ps
+# and adc_ch3 315 ps ahead of it at the slow corner, against 300 ps, since the
+# gated capture tree gains more wire delay than the short port branches. Here
+# the arrivals come from the sign-off's own extraction. Each leaf net whose
+# earliest port register lies more than ECO_PORT_TARGET ahead of the mean gets
+# one buffer ahead of its port registers, placed at their centre. One buffer
+# a round: its new net has no parasitics until the next extraction, and the
+# report registers' output budget (+0.25 ns at the slow corner in run r19)
+# allows about one buffer's delay.
+source $::env(FLOW_SCRIPTS)/clock_lib.tcl
+set port_leaves [port_leaves]
+lassign [adc_clk_mean] mean register_count
+set offsets [port_offsets $port_leaves $mean earliest]
+set port_buffered 0
+dict for {net offset} $offsets {
+  if { $offset <= $::env(ECO_PORT_TARGET) * 1e-9 } {
+    continue
+  }
+  lassign [pins_and_centre [dict get $port_leaves $net]] pins centre
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $centre \
+    -buffer_name eco_clkbuf_port -net_name eco_clknet_port
+  utl::info FLW 976 [format "Port registers on %s lie %.0f ps ahead of the adc_clk mean: one buffer ahead of them." \
+    $net [expr { $offset * 1e12 }]]
+  incr port_buffered
+}
+utl::info FLW 977 [format "%d of %d port leaf nets buffered; before, the earliest port register lay %.0f ps ahead of the mean %.3f ns of %d adc_clk registers at the slow corner." \
+  $port_buffered [dict size $port_leaves] [expr { [tcl::mathfunc::max {*}[dict values $offsets]] * 1e12 }] \
+  [expr { $mean * 1e9 }] $register_count]
+
+# Apart from the port buffers above, clock nets are left as the tree step
+# built them: buffers added here judged slew at the slow corner, and their new
+# nets had no parasitics for the hold repair below (run r09).
 
 # Weak gates that drive long wires on failing paths (up to 1.26 ns through
 # an inverter into 178 fF) get a strong buffer beside them, which the repair
