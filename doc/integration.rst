@@ -10,10 +10,21 @@ in TopMetal2. The pads stand at an 84 um pitch on the west, south and east
 sides and at 120 um on the north side.
 
 The die is not signed off. Unless a figure names another run, it comes from
-run r12 (``make signoff`` on commit 322bf89), whose sign-off ended in
-SIGNOFF FAIL with a hold miss of 0.011 ns at one scan endpoint at the fast
-corner and one SRAM data pin over its slew limit. The port timing below was
-met in that run.
+run r21 (``make signoff`` on commit ffd434c, built from a fresh clone), the
+closing run of release 1.0. Its sign-off ended in::
+
+  SIGNOFF FAIL sopron_fwp (not signed off): 26 passed; failed: record; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Timing passed in every mode and at every corner, and so did DRC, LVS and the
+electrical, power and static drop checks. The record item failed because
+21,622 endpoints are now covered by timing exceptions, against 21,634 in the
+figures recorded from r19. Two items stay open under pending rows. The
+mutation check caught 22 of 30 mutants (73.3%, against a bar of 85%), and the
+routing check counts the 52 signal port pins on the bond pads (TopMetal2) as
+nets above Metal5, although no signal or clock wire is routed there
+(scripts/signal_layers, 0 of 39,901 routed nets). The skew of the port
+registers (DR-18), pending since r19, passed in r21 at both corners
+(scripts/port_skew, worst 258 ps at the slow corner against 300 ps).
 
 Supplies
 --------
@@ -101,45 +112,45 @@ divided by 1.2 V.
      - VDD current
      - Run, source
    * - Standard cells and macros, virus window
-     - 74.6 mW
-     - 62.2 mA
-     - r12, scripts/ir_maps
+     - 75.3 mW
+     - 62.7 mA
+     - r21, scripts/ir_maps
    * - of which standard cells
-     - 63.7 mW
+     - 64.5 mW
      -
-     - r12, scripts/idle_ratio
+     - r21, scripts/idle_ratio
    * - of which macros
      - 10.8 mW
      -
-     - r12, scripts/idle_ratio
+     - r21, scripts/idle_ratio
    * - Standard cells and macros, idle window
-     - 5.93 mW
+     - 5.89 mW
      - 4.9 mA
-     - r12, scripts/ir_maps
+     - r21, scripts/ir_maps
    * - Pads, virus window
      - 20.1 mW
      - not split between VDD and IOVDD
-     - r12, scripts/idle_ratio
+     - r21, scripts/idle_ratio
    * - Sign-off power, whole ``+test=virus`` run (474.7 us), pads included
      - 33.5 mW, of which pads 16.8 mW
      -
      - r12, sign-off power item
    * - Sign-off power, virus window, pads included
-     - 94.5 mW, of which pads 20.1 mW
+     - 94.4 mW, of which pads 20.1 mW
      - 62.0 mA without the pads
-     - r19, sign-off power item
+     - r21, sign-off power item
    * - IOVDD and IOVSS
      - not measured
      - not measured
      -
 
-Shared evenly, the five VDD pads would carry about 12.4 mA each in the virus
+Shared evenly, the five VDD pads would carry about 12.5 mA each in the virus
 window. The split between the pads was not measured, and neither was any
 current on IOVDD. The pad power above is the timer's figure for the pad
 cells with their 10 pF loads, which it does not assign to a supply.
 
-The sign-off's power figure includes the pads' own power (r12: 16.8 mW of
-33.5 mW), while its static drop check leaves the pads' current out and does
+The sign-off's power figure includes the pads' own power (r21: 20.1 mW of
+94.4 mW), while its static drop check leaves the pads' current out and does
 not analyse IOVDD and IOVSS, since they feed no logic cell or macro. The
 project's scripts leave the pads out of both power and drop.
 
@@ -159,18 +170,18 @@ The limit is 1.6% (19.2 mV) on each rail at the virus power.
      - 1.71 mV (0.143%)
      - 1.83 mV (0.152%)
      - r12
-   * - scripts/ir_maps, virus window (74.6 mW)
-     - 4.13 mV (0.34%)
-     - 4.52 mV (0.38%)
-     - r12
-   * - scripts/ir_maps, idle window (5.93 mW)
-     - 1.27 mV
-     - 1.36 mV
-     - r12
-   * - Sign-off, virus window (74.4 mW without pads)
-     - 4.45 mV (0.37%)
-     - 4.86 mV (0.41%)
-     - r19
+   * - scripts/ir_maps, virus window (75.3 mW)
+     - 4.53 mV (0.38%)
+     - 4.91 mV (0.41%)
+     - r21
+   * - scripts/ir_maps, idle window (5.89 mW)
+     - 1.25 mV
+     - 1.21 mV
+     - r21
+   * - Sign-off, virus window (74.3 mW without pads)
+     - 4.46 mV (0.37%)
+     - 4.84 mV (0.40%)
+     - r21
 
 Both feed VDD and VSS at the five pad pins of each net on TopMetal2, with
 the kit's layer resistances.
@@ -186,7 +197,7 @@ It is released through one two-stage synchronizer (fwp_sync) in each clock
 tree branch: core, ring, adc capture and adc report. Each branch therefore
 leaves reset on edges of its own clock, and core_clk, adc_clk and ring_clk
 must run when rst_n rises, with test_mode and scan_en low. rpt_valid falls as
-soon as rst_n is asserted. The four-state simulation of r12's final netlist
+soon as rst_n is asserted. The four-state simulation of r21's final netlist
 (scripts/four_state_sim) found no control output unknown after reset.
 
 After rst_n rises the host brings the die up in this order:
@@ -195,11 +206,11 @@ After rst_n rises the host brings the die up in this order:
    ring receiver and three ring cycles for its reset synchronizer (the
    specification, section Alignment after reset). A frame sent earlier is
    passed on and not decoded, and a frame that crosses the release can lose
-   up to three leading bits (two in r12's ``+test=rst_n``).
+   up to three leading bits (two in r21's ``+test=rst_n``).
 2. The taps (TAP 0 to 11, as ID reads 0xF50C), the walk table, SHOTS,
    WINDOW and THRESHOLD. The taps and the walk table reset to zero, and
    with zero taps no echo is found.
-3. Shots. In r12's RTL testbench the first strobe that opened a record came
+3. Shots. In r21's RTL testbench the first strobe that opened a record came
    on the 11th adc_clk edge after rst_n rose. Earlier strobes are ignored.
 
 Laser timing
@@ -225,7 +236,7 @@ are done and acknowledged while a soft reset is set.
    * - Bit
      - Resets
      - Records in flight
-     - First strobe taken (r12, RTL)
+     - First strobe taken (r21, RTL)
    * - CONTROL[0], core_reset
      - accumulation, filter, detection, refinement, FRAME_CYCLES, DROPPED,
        EXTRA_PEAKS and FRAMES, and every FIFO through its reset handshake
@@ -292,31 +303,34 @@ was timed.
    * - Ports
      - Budget at the die's pins (functional mode)
      - Load
-     - Worst slack, r12
+     - Worst slack, r21
    * - adc_ch0 to adc_ch3, adc_shot
      - input 1.0 ns min, 4.5 ns max after adc_clk
      -
-     - met at every corner
+     - setup +2.365 ns (slow, adc_ch2[6]), hold +1.143 ns (fast,
+       adc_ch0[0])
    * - rpt_data[7:0], rpt_valid
      - output 4.0 ns max, -1.0 ns min against rpt_clk
      - 10 pF
-     - setup +0.286 ns (slow, rpt_data[0]), hold +0.081 ns (fast,
-       rpt_data[4])
+     - setup +0.025 ns (slow, rpt_data[3]), hold +0.213 ns (fast,
+       rpt_data[2])
    * - rpt_ready
      - input 1.0 ns min, 3.0 ns max after rpt_clk
      -
-     - setup +0.620 ns (slow)
+     - setup +0.923 ns (slow), hold +2.439 ns (fast)
    * - ring_in
      - input 0 min, 45 ns max after ring_clk
      -
-     - setup +48.7 ns (slow)
+     - setup +48.8 ns (slow), hold +0.466 ns (fast)
    * - ring_out
      - output 45 ns max, 0 min against ring_clk
      - 10 pF
-     - setup +45.7 ns (slow)
+     - setup +45.7 ns (slow), hold +1.98 ns (fast)
 
 Times at the pins are taken at 50% of the swing, as in the kit's Liberty
-files.
+files. The slacks are the worst of the three corners, with the sign-off's
+extraction and clocks propagated. The report bus's setup slack is also the
+worst setup slack of the whole die in functional mode.
 
 Sample bus
 ~~~~~~~~~~
@@ -335,12 +349,12 @@ the receiver sees them stable from 4.0 ns before the next rising edge to
 1.0 ns after it. rpt_ready may change no earlier than 1.0 ns and must be
 stable by 3.0 ns after the rising edge of rpt_clk at the die's pin, a budget
 that includes the board delay in both directions. The die meets these budgets
-with 0.29 ns of setup and 0.08 ns of hold to spare, and nothing beyond them
+with 0.025 ns of setup and 0.21 ns of hold to spare, and nothing beyond them
 is left for the board. The receiver's setup time and the board skew between
 rpt_clk and the bus must fit within the 4.0 ns before the edge, and the
 receiver's hold time within the 1.0 ns after it.
 
-At the slow corner rpt_clk reached its pin 5.6 to 6.2 ns after the adc_clk
+At the slow corner rpt_clk reached its pin 5.7 to 6.3 ns after the adc_clk
 edge (early and late paths), 3.9 to 4.3 ns of it in the output pad at 10 pF.
 The receiver should time the bus against rpt_clk only.
 
@@ -366,25 +380,27 @@ tables and not extrapolated.
 
    * - Corner
      - max_capacitance (kit Liberty)
-     - Output slew at 10 pF, 10% to 90% (r12)
-     - Pad delay at 10 pF (r12)
+     - Output slew at 10 pF, 10% to 90% (r21)
+     - Pad delay at 10 pF (r21)
    * - slow
      - 2.63 pF
      - 2.44 to 2.54 ns
-     - 3.73 to 4.54 ns
+     - 3.73 to 4.56 ns
    * - typical
      - 4.53 pF
      - 1.62 to 1.67 ns
-     - 2.09 to 2.80 ns
+     - 2.09 to 2.81 ns
    * - fast
      - 9.69 pF
      - 1.18 to 1.22 ns
      - 1.39 to 2.00 ns
 
-The slews and delays are those of the pads in r12's timing reports. The pad
-output pin has no slew limit of its own, so the library's default of 1.2 ns
-applies, which the slow and typical slews exceed. The sign-off lists the
-eleven pins (ring_out, rpt_clk, rpt_data[7:0] and rpt_valid) under
+The slews and delays were read at the pad pins of the eleven outputs in an
+OpenSTA session on r21's sign-off database, extraction and functional
+constraints (clocks propagated), on early and late paths and both edges.
+The pad output pin has no slew limit of its own, so the library's default
+of 1.2 ns applies, which the slow and typical slews exceed. The sign-off
+lists the eleven pins (ring_out, rpt_clk, rpt_data[7:0] and rpt_valid) under
 ``[[timing.macro_pin]]``, and its electrical check then holds their load to
 the 30 pF range of their tables and does not judge their slew.
 
@@ -443,7 +459,7 @@ tree.
      - adc_ch0[4]
      - rpt_data[4]
      - 660
-     - 3
+     - 5
    * - 5
      - adc_ch0[5]
      - rpt_data[5]
@@ -460,7 +476,7 @@ tree.
      - 661
      - 1
 
-The lengths and latches are those of r12's stitching report. A latch adds no
+The lengths and latches are those of r21's stitching report. A latch adds no
 shift cycle, and a chain is loaded in as many clocks as it has flops.
 
 .. list-table::
@@ -500,13 +516,12 @@ constraints/capture.sdc.
 What has been shown for scan:
 
 - scripts/scan_shift_sim shifted pseudo-random streams through all eight
-  chains of r12's final database, and every bit came out after exactly its
+  chains of r21's final database, and every bit came out after exactly its
   chain's length.
-- The sign-off timed shift and capture at every corner in r12. Setup was
-  met, and hold was missed by 0.011 ns at one scan path at the fast corner
-  (u_filter.tap_values[95] to accumulator 0's read_data0[27] SCD). With a
-  second ECO round the worst hold read +0.047 ns in runs r14 and r16, but no
-  whole sign-off has been made with it.
+- The sign-off timed shift and capture at every corner in r21, after two
+  ECO rounds. Setup and hold were met in both modes, setup by +2.18 ns at
+  the slow corner and hold by +0.080 ns at the fast corner (a scan path
+  into the SCD pin of rd_gray[0] in channel 2's sample FIFO).
 
 No test patterns have been generated, no capture cycle has been simulated
 and no fault coverage is known. The SRAM macros' BIST ports are tied off,

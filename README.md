@@ -8,86 +8,124 @@ finished frame at 140 MHz, finds up to eight echoes per channel, refines each
 to 1/64 bin and sends 64-bit echo records on a byte-wide valid/ready bus. A
 serial register ring on its own clock configures it.
 
-![Routed layout](runs/r19_route.png)
+## Release status
 
-Routed layout of run r19, `make signoff` on commit af8dd4d (standard and
+Release 1.0 is prepared but not yet made. Its closing run is r21, `make
+signoff` on commit ffd434c from a fresh clone, and every figure below comes
+from it. The release is made when one more `make signoff` from a clean
+checkout of a commit that holds r21's `runs/signoff.csv` gives SIGNOFF OPEN
+with only the two rows listed below, and figures equal to these. That run
+has not been made.
+
+r21's own verdict line reads:
+
+    SIGNOFF FAIL sopron_fwp (not signed off): 26 passed; failed: record; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check that judges the design passed: setup and hold in every mode
+and corner, clock slew and port skew, electrical limits, power and static
+drop at the virus window, DRC, LVS, the bench, gate-level simulation,
+equivalence and coverage. The record check failed because
+`runs/signoff.csv` still held r19's figures, and r21 has 12 fewer endpoints
+under timing exceptions (21,622 against 21,634). `runs/signoff.csv` now
+comes from a whole `signoff run --record` on r21's database; see
+`runs/r21_release.rst`. The lock item is not applicable in the release
+clone, which lies outside the project's folder tree; `signoff lock` passes
+in the working checkout.
+
+The project's own scripts all passed on r21: scan shift, four-state,
+utilization, signal layers, idle ratio, IR maps, port skew (DR-18, met for
+the first time), SRAM input slew and the hand-off views.
+
+Open rows of `signoff/pending`, each with its figure:
+
+- mutants: 22 of 30 caught (73.3%, bar 85%), the control draw 20 of 20.
+  Each of the eight survivors was simulated with trials aimed at it, and
+  none has an effect that the specification defines; the row gives each
+  one's place and reason;
+- the routing item's `tool:` row: the check counts the 52 signal ports as
+  nets above Metal5 because their pins lie on the bond pads in TopMetal2.
+  `scripts/signal_layers` stands in: 0 of 39,901 routed nets have wire
+  above Metal5.
+
+The RTL is frozen at commit dd34ea2, and the floorplan is built to the
+frozen outline: a core of 1,719.36 x 1,719.90 um at 51.9% utilization of the
+scan netlist, in a die of 2,440 um square (die_area_um2 5,953,600).
+
+## Release notes, 1.0
+
+Release 1.0 contains the frozen RTL with its testbench and reference model,
+the constraints of the func, shift and capture modes, the flow that builds
+the routed and repaired layout with seal ring and fill, and the hand-off
+views that `make views` writes from it (LEF abstract, Liberty models at
+three corners, netlists with and without supply pins, SPEF and SDC). The
+pinout (`doc/pinout.rst`), the static drop maps (`doc/ir_drop.rst`) and the
+integration notes (`doc/integration.rst`) are written from r21's database.
+
+It does not contain a measured part, and several effects were not checked:
+I/O supply drop, current density, dynamic drop, simultaneous switching,
+ESD and the package. The integration notes list them. Known limits of the
+views and the layout:
+
+- the Liberty models count rpt_clk and the report bus from adc_clk, and
+  rpt_clk has a falling arc with negative values;
+- the LEF's obstructions cover the whole die on every layer;
+- the SPEF and SDC views are copied and not read back;
+- the report bus meets setup at the slow corner by 0.025 ns, and DR-18 by
+  42 ps at the report registers;
+- at the fast corner the output pads' fall slew at 10 pF is 1.22 ns, over
+  their 1.2 ns limit, while the written reason for holding those pins to
+  their tables names only the slow and typical corners;
+- the grid's Metal5 straps stand at a 60.9 um pitch over the whole core,
+  where the specification's Power grid section describes one Metal5 pair
+  per channel.
+
+## Routed layout
+
+![Routed layout](runs/r21_route.png)
+
+Routed layout of run r21, `make signoff` on commit ffd434c (standard and
 filler cells blue, scan flops dark blue, macros dark grey, pads and bond
 pads around the core, grid straps on Metal5, TopMetal1 and TopMetal2).
-
-## Status
-
-The design is **not signed off**, and release 1.0 has not been made. The RTL
-is frozen at commit dd34ea2, and the floorplan is built to the frozen
-outline: a core of 1,719.36 x 1,719.90 um at 52% utilization of the scan
-netlist, in a die of 2,440 um square (die_area_um2 5,953,600).
-
-The figures below come from run r19: `make signoff` on commit af8dd4d, which
-built the design from a fresh clone to GDS, repaired it on the routed
-database in two ECO rounds, and ran the whole sign-off and the project's own
-scripts. The flow's estimates now use the kit's wire values, so the routed
-layout met setup by the sign-off's extraction before any repair (-0.010 ns,
-against -2.155 ns in r12), and the ECO was left with one long net and 65
-hold buffers. Setup, hold, electrical limits, DRC, LVS, static drop, the
-bench, gate-level simulation, equivalence and coverage pass.
-
-Open after r19, each in `signoff/pending` with its figure:
-
-- clock slew at the typical corner, 162.5 ps on 2 of 5,318 register clock
-  pins against 150 ps: two synchronizer registers just inside the distance
-  at which the tree step buffers distant sinks. That distance is now 200 um
-  (commit ad3679d), which the tree step on r19's placement showed to cover
-  them; it has not been routed or signed off;
-- the adc_clk port registers against the clock's mean (DR-18), by the
-  project's own script: up to 383 ps against 300 ps at the slow corner,
-  although the tree step left them within 74 ps by its own estimate;
-- the mutant figure, 22 of 30 against 85% (the control draw is 20 of 20),
-  with the reason for each of the eight survivors;
-- the routing item's `tool:` row, described below.
-
-The verdict of r19's own run, SIGNOFF FAIL, also counts the pending rows for
-slack and electrical limits that were written for r12 and r17 and no longer
-describe a miss, and the record check, whose power figure moved when the
-power window changed. A second whole sign-off run on r19's database, with
-those two rows removed, failed on the clock slew alone (25 checks passed,
-mutants and routing open), and wrote `runs/signoff.csv`; see
-`runs/r19_release.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | r19 (bench) |
-| Setup, every mode and corner, extracted | no negative slack | +0.115 ns (func, slow) | r19 |
-| Hold, every mode and corner, extracted | no negative slack | +0.076 ns (shift and capture, fast), +0.080 ns (func, fast) | r19 |
-| Clock slew at register pins, typical | 150 ps | **fail**: 162.5 ps, 2 of 5,318 pins over | r19 |
-| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | **fail** by the own script at the slow corner: report and rpt_ready 383 ps, adc_ch3 315 ps ahead of the mean of all 723 adc_clk registers (r12: up to 370 ps); within 162 ps at the fast corner. The sign-off's port skew items pass (0.383 ns against 0.5 ns) | r19 |
-| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.45 mV (0.37%), VSS 4.86 mV (0.41%) by the sign-off over the bench's virus window | r19 |
-| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.64 mV, VSS 6.17 mV (own script, virus window, a second analysis at 1.25 times the power); the worst point lies 41 um below bank c1_p0 at the edge of the filter's cells, where the grid takes 9% of the Metal5 tracks | r19 |
-| Power at the virus window | recorded | 94.5 mW (sign-off, typical corner): 63.5 mW standard cells, 10.8 mW SRAM (Liberty), 20.1 mW pads | r19 |
+| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | r21 (bench) |
+| Setup, every mode and corner, extracted | no negative slack | +0.025 ns (func, slow, rpt_data[3]) | r21 |
+| Hold, every mode and corner, extracted | no negative slack | +0.080 ns (every mode, fast) | r21 |
+| Clock slew at register pins, typical | 150 ps | 84.9 ps (r19: 162.5 ps) | r21 |
+| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 258 ps at the slow corner (report and rpt_ready; r19: 383 ps), 107 ps at the fast corner, by the own script against the mean of all 723 adc_clk registers | r21 |
+| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.46 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off over the bench's virus window | r21 |
+| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script, virus window, a second analysis at 1.25 times the power) | r21 |
+| Power at the virus window | recorded | 94.4 mW (sign-off, typical corner): 63.5 mW standard cells, 10.8 mW SRAM (Liberty), 20.1 mW pads | r21 |
 | Instances | about 31,000 | 31,772 standard cells in the scan netlist, 10 macros, 72 pads | r08 |
-| Utilization | 52% at RTL freeze | 51.9% (scan netlist, outline rounded to whole sites and rows) | r19 |
-| DRC (kit deck) | no marker | 0 markers in 863 rules and density | r19 |
-| LVS | pass | pass (128,488 instances, 40,392 nets, 56 ports) | r19 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.263 ns (r17: -0.032 ns) at the slow corner (`scripts/macro_slew`) | r19 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); the sign-off item counts the ports' bond pad pins, see below | r19 |
-| Testbench | all runs pass | 12 of 12 on the RTL; on the synthesized and the final netlist from three random starts and all ones (gatesim) | r19 |
-| Mutants | 85% of 30 and 70% of 20 caught | 22 of 30 (73.3%) and 20 of 20 | r19 |
-| Coverage | 90% lines and branches | lines 100%, branches 97.8% | r19 |
-| Scan | eight balanced chains | 8 chains of 660 or 661 flops shift in simulation on the final database | r19 |
-| Four-state | no control output unknown after reset | pass on the final netlist | r19 |
-| Idle standard-cell power | at most 15% of the virus | 9.0% (own script, final SPEF, typical corner) | r19 |
+| Utilization | 52% at RTL freeze | 51.9% (scan netlist, outline rounded to whole sites and rows) | r21 |
+| DRC (kit deck) | no marker | 0 markers in 863 rules and density | r21 |
+| LVS | pass | pass (128,518 instances, 40,277 nets, 56 ports) | r21 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns at the slow corner (`scripts/macro_slew`) | r21 |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); the sign-off item counts the ports' bond pad pins, see below | r21 |
+| Testbench | all runs pass | 12 of 12 on the RTL; on the synthesized and the final netlist from three random starts and all ones (gatesim) | r21 |
+| Mutants | 85% of 30 and 70% of 20 caught | 22 of 30 (73.3%) and 20 of 20 | r21 |
+| Coverage | 90% lines and branches | lines 100%, branches 97.8% | r21 |
+| Scan | eight balanced chains | 8 chains of 660 or 661 flops shift in simulation on the final database | r21 |
+| Four-state | no control output unknown after reset | pass on the final netlist | r21 |
+| Idle standard-cell power | at most 15% of the virus | 9.1% (own script, final SPEF, typical corner) | r21 |
 
-The flow's estimates now follow the sign-off's extraction. On r19's base
-layout global routing's estimate of the sign-off's 100 worst endpoints lies
-0.107 ns below the sign-off's on average (largest difference +0.133 ns),
-where r12's lay 1.302 ns above it (`scripts/compare_paths`, runs r18 and
-r19). The flow's own final report still reads 0.26 ns optimistic, since it
-times the slow corner with the typical extraction.
+The flow's estimates follow the sign-off's extraction. On r21's base layout
+global routing's estimate of the sign-off's 100 worst endpoints lies 0.085
+ns below the sign-off's on average (largest difference +0.098 ns), where
+r12's lay 1.302 ns above it (`scripts/compare_paths`, runs r18 and r21).
+The routed base layout met setup by the sign-off's extraction before any
+repair (+0.150 ns), and the ECO rounds added port clock buffers and 49 hold
+buffers. The flow's own final report still reads about 0.26 ns optimistic,
+since it times the slow corner with the typical extraction.
 
-The records are `runs/r19_release.rst` (this run), `runs/r18_correlation.rst`
-(the wire values, the port registers and the SRAM inputs, judged before
-routing), `runs/r17_release.rst` (the two-round ECO and the power window on
-r12's flow) and `runs/r12_release.rst`; `runs/README.rst` lists every run.
+The records are `runs/r21_release.rst` (this run), `runs/r20_port_eco.rst`
+(the port register step on the routed layout), `runs/r19_release.rst`,
+`runs/r18_correlation.rst` (the wire values, the port registers and the SRAM
+inputs), `runs/r17_release.rst` and `runs/r12_release.rst`;
+`runs/README.rst` lists every run.
 
 One sign-off item can't serve this design. The routing check counts every
 signal port as a net above Metal5, because a port's pin lies on its bond pad
@@ -99,7 +137,7 @@ in for the item, which stays open with a `tool:` reason.
 
 `make views` writes what chip integration receives into `build/views`, from
 the final database and the sign-off's extraction, and reads each view back
-with the tool that uses it. `make signoff` runs it; r19's views passed.
+with the tool that uses it. `make signoff` runs it; r21's views passed.
 
 | View | Where | Read back by |
 |---|---|---|
