@@ -24,7 +24,10 @@ routing check counts the 52 signal port pins on the bond pads (TopMetal2) as
 nets above Metal5, although no signal or clock wire is routed there
 (scripts/signal_layers, 0 of 39,901 routed nets). The skew of the port
 registers (DR-18), pending since r19, passed in r21 at both corners
-(scripts/port_skew, worst 258 ps at the slow corner against 300 ps).
+(scripts/port_skew, worst 258 ps at the slow corner against 300 ps). A
+second sign-off run on r21's database, which recorded its figures as the
+reference for the record item, ended in SIGNOFF OPEN with only the mutants
+and routing items open.
 
 Supplies
 --------

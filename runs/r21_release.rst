@@ -154,9 +154,26 @@ registers would have made the report bus's setup negative. The report path could
 its hold delay cells now that its registers are clocked later; that has
 not been tried.
 
-Record run and repeat
+Repeat and record run
 ---------------------
 
-``signoff run --record`` on r21's database, from the clone at ffd434c,
-wrote ``runs/signoff.csv``; its verdict is given in ``runs/README.rst``
-with r22, the second ``make signoff`` on ffd434c.
+r22 is a second ``make signoff`` on ffd434c, from another fresh clone, run
+beside r21 with the same pinned thread counts. Its sign-off verdict line is
+the same as r21's, and all 109 figures of its ``report.json`` equal r21's
+except the RTL simulation's run time (16.5 s against 16.1 s). The logs of
+every project script (scan shift, four-state, utilization, signal layers,
+idle ratio, IR maps, port skew, macro slew, correlation, views) are equal
+once their folder names are left out. The databases' checksums differ, so
+the comparison rests on the reports.
+
+``signoff run --record`` on r21's database, from the clone at ffd434c, then
+wrote ``runs/signoff.csv`` with r21's figures (setup +0.025 ns, hold
++0.080 ns, 94.44 mW, 21,622 excepted endpoints)::
+
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN sopron_fwp (not signed off): 26 passed; open: mutants, routing;
+  not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Not run: a ``make signoff`` from a clean checkout of a commit that holds
+this ``runs/signoff.csv``, which would judge the record against r21's
+figures.

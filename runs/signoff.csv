@@ -4,16 +4,16 @@ sopron_fwp,bench_idle_from_ns,354723
 sopron_fwp,bench_idle_to_ns,394723
 sopron_fwp,bench_virus_from_ns,357308
 sopron_fwp,bench_virus_to_ns,418808
-sopron_fwp,cell_area_um2,700083
+sopron_fwp,cell_area_um2,699591
 sopron_fwp,core_area_um2,2.95713e+06
 sopron_fwp,die_area_um2,5.9536e+06
-sopron_fwp,excepted_endpoints,21634
+sopron_fwp,excepted_endpoints,21622
 sopron_fwp,exceptions,20
-sopron_fwp,hold_slack_ns,0.076132
+sopron_fwp,hold_slack_ns,0.079525
 sopron_fwp,max_delays_ns,7
 sopron_fwp,period_ns,7.142
-sopron_fwp,power_mw,94.45
-sopron_fwp,setup_slack_ns,0.114802
+sopron_fwp,power_mw,94.4356
+sopron_fwp,setup_slack_ns,0.024953
 sopron_fwp,synth_cells,37843
-sopron_fwp,timed_endpoints,49280
-sopron_fwp,wire_length_um,2.36067e+06
+sopron_fwp,timed_endpoints,49274
+sopron_fwp,wire_length_um,2.36007e+06

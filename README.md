@@ -27,7 +27,14 @@ drop at the virus window, DRC, LVS, the bench, gate-level simulation,
 equivalence and coverage. The record check failed because
 `runs/signoff.csv` still held r19's figures, and r21 has 12 fewer endpoints
 under timing exceptions (21,622 against 21,634). `runs/signoff.csv` now
-comes from a whole `signoff run --record` on r21's database; see
+comes from a whole `signoff run --record` on r21's database, whose verdict
+line reads:
+
+    SIGNOFF OPEN sopron_fwp (not signed off): 26 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+A second `make signoff` on ffd434c from another fresh clone (r22) gave r21's
+verdict line, the same sign-off figures apart from the RTL simulation's run
+time, and the same output from every project script; see
 `runs/r21_release.rst`. The lock item is not applicable in the release
 clone, which lies outside the project's folder tree; `signoff lock` passes
 in the working checkout.
