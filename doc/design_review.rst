@@ -15,7 +15,9 @@ these 96 netlist runs printed the same checks and figures as the RTL runs.
 Sign-off checks are named by their item, and project scripts by their path.
 The scripts ran on r21's final database. r21's sign-off ended in FAIL on its
 record item, with the mutants and routing items open, and no row below rests
-on these three. A row that no run covers says so.
+on these three. Run r23, the release run on commit de3609d, repeated r21's
+checks, figures and script results, with the record item passing. A row
+that no run covers says so.
 
 Findings of the first review
 ----------------------------
@@ -331,7 +333,12 @@ report bus output is worse (rpt_data[3], +0.025 ns). The SRAM's own
 clock-to-output is 5.7 ns at the slow corner (found in run r09, recorded
 with r11). The worst frame of ``+test=virus`` took 1,994 core cycles, and
 FRAME_CYCLES read at most 2,059 in any bench run (``+test=adc_reset``, after
-the ADC reset), within the 2,200 that the bench checks. The ring ports keep
+the ADC reset), within the 2,200 that the bench checks. A frame's time ends
+at its last record, so a frame whose last echo lies before the end of
+channel 3 reads less than the filter's 2,048 cycles (1,720 in some runs).
+The bench bounds every reading by the channel and bin of the frame's last
+expected record, and a frame without records by 2,048 cycles and the record
+delay. The ring ports keep
 +48.8 ns (ring_in) and +45.7 ns (ring_out) of setup slack at the slow corner.
 The sign-off's timing of shift and capture is limited by rst_n paths
 (recovery +2.181 ns at the slow corner), and its reports do not give the

@@ -10,38 +10,29 @@ serial register ring on its own clock configures it.
 
 ## Release status
 
-Release 1.0 is prepared but not yet made. Its closing run is r21, `make
-signoff` on commit ffd434c from a fresh clone, and every figure below comes
-from it. The release is made when one more `make signoff` from a clean
-checkout of a commit that holds r21's `runs/signoff.csv` gives SIGNOFF OPEN
-with only the two rows listed below, and figures equal to these. That run
-has not been made.
+Release 1.0 is made from commit de3609d. Its release run is r23, `make
+signoff` on that commit from a fresh clone into an empty build folder, and
+its sign-off ended in:
 
-r21's own verdict line reads:
+    SIGNOFF OPEN sopron_fwp (not signed off): 27 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
 
-    SIGNOFF FAIL sopron_fwp (not signed off): 26 passed; failed: record; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+The die is therefore not signed off. Every check that judges the design
+passed: setup and hold in every mode and corner, clock slew and port skew,
+electrical limits, power and static drop at the virus window, DRC, LVS, the
+bench, gate-level simulation, equivalence, coverage and the record of the
+closing run's figures. The project's own scripts all passed as well: scan
+shift, four-state, utilization, signal layers, idle ratio, IR maps, port
+skew (DR-18), SRAM input slew, correlation and the hand-off views. The lock
+item is not applicable in the release clone, which lies outside the
+project's folder tree; `signoff lock` passes in the working checkout.
 
-Every check that judges the design passed: setup and hold in every mode
-and corner, clock slew and port skew, electrical limits, power and static
-drop at the virus window, DRC, LVS, the bench, gate-level simulation,
-equivalence and coverage. The record check failed because
-`runs/signoff.csv` still held r19's figures, and r21 has 12 fewer endpoints
-under timing exceptions (21,622 against 21,634). `runs/signoff.csv` now
-comes from a whole `signoff run --record` on r21's database, whose verdict
-line reads:
-
-    SIGNOFF OPEN sopron_fwp (not signed off): 26 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-A second `make signoff` on ffd434c from another fresh clone (r22) gave r21's
-verdict line, the same sign-off figures apart from the RTL simulation's run
-time, and the same output from every project script; see
-`runs/r21_release.rst`. The lock item is not applicable in the release
-clone, which lies outside the project's folder tree; `signoff lock` passes
-in the working checkout.
-
-The project's own scripts all passed on r21: scan shift, four-state,
-utilization, signal layers, idle ratio, IR maps, port skew (DR-18, met for
-the first time), SRAM input slew and the hand-off views.
+r23 repeated the closing run r21 (`make signoff` on commit ffd434c) exactly:
+the same sign-off figures, apart from the RTL simulation's run time, the
+same script results and a byte-identical layout picture and drop maps. The
+figures below are r23's. Commit de3609d differs from ffd434c only in
+documents, run records, the recorded figures (`runs/signoff.csv`, from a
+`signoff run --record` on r21's database) and the text of the pending rows.
+See `runs/r23_release.rst`.
 
 Open rows of `signoff/pending`, each with its figure:
 
@@ -52,7 +43,7 @@ Open rows of `signoff/pending`, each with its figure:
 - the routing item's `tool:` row: the check counts the 52 signal ports as
   nets above Metal5 because their pins lie on the bond pads in TopMetal2.
   `scripts/signal_layers` stands in: 0 of 39,901 routed nets have wire
-  above Metal5.
+  above Metal5. Tried again with signoff 1.6d in r23, with the same result.
 
 The RTL is frozen at commit dd34ea2, and the floorplan is built to the
 frozen outline: a core of 1,719.36 x 1,719.90 um at 51.9% utilization of the
@@ -66,7 +57,8 @@ the routed and repaired layout with seal ring and fill, and the hand-off
 views that `make views` writes from it (LEF abstract, Liberty models at
 three corners, netlists with and without supply pins, SPEF and SDC). The
 pinout (`doc/pinout.rst`), the static drop maps (`doc/ir_drop.rst`) and the
-integration notes (`doc/integration.rst`) are written from r21's database.
+integration notes (`doc/integration.rst`) are written from r21's database,
+which r23 repeated.
 
 It does not contain a measured part, and several effects were not checked:
 I/O supply drop, current density, dynamic drop, simultaneous switching,
@@ -88,9 +80,9 @@ views and the layout:
 
 ## Routed layout
 
-![Routed layout](runs/r21_route.png)
+![Routed layout](runs/r23_route.png)
 
-Routed layout of run r21, `make signoff` on commit ffd434c (standard and
+Routed layout of run r23, `make signoff` on commit de3609d (standard and
 filler cells blue, scan flops dark blue, macros dark grey, pads and bond
 pads around the core, grid straps on Metal5, TopMetal1 and TopMetal2).
 
@@ -98,37 +90,38 @@ pads around the core, grid straps on Metal5, TopMetal1 and TopMetal2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | r21 (bench) |
-| Setup, every mode and corner, extracted | no negative slack | +0.025 ns (func, slow, rpt_data[3]) | r21 |
-| Hold, every mode and corner, extracted | no negative slack | +0.080 ns (every mode, fast) | r21 |
-| Clock slew at register pins, typical | 150 ps | 84.9 ps (r19: 162.5 ps) | r21 |
-| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 258 ps at the slow corner (report and rpt_ready; r19: 383 ps), 107 ps at the fast corner, by the own script against the mean of all 723 adc_clk registers | r21 |
-| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.46 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off over the bench's virus window | r21 |
-| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script, virus window, a second analysis at 1.25 times the power) | r21 |
-| Power at the virus window | recorded | 94.4 mW (sign-off, typical corner): 63.5 mW standard cells, 10.8 mW SRAM (Liberty), 20.1 mW pads | r21 |
+| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | r23 (bench) |
+| Setup, every mode and corner, extracted | no negative slack | +0.025 ns (func, slow, rpt_data[3]) | r23 |
+| Hold, every mode and corner, extracted | no negative slack | +0.080 ns (every mode, fast) | r23 |
+| Clock slew at register pins, typical | 150 ps | 84.9 ps (r19: 162.5 ps) | r23 |
+| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 258 ps at the slow corner (report and rpt_ready; r19: 383 ps), 107 ps at the fast corner, by the own script against the mean of all 723 adc_clk registers | r23 |
+| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.46 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off over the bench's virus window | r23 |
+| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script, virus window, a second analysis at 1.25 times the power) | r23 |
+| Power at the virus window | recorded | 94.4 mW (sign-off, typical corner): 63.5 mW standard cells, 10.8 mW SRAM (Liberty), 20.1 mW pads | r23 |
 | Instances | about 31,000 | 31,772 standard cells in the scan netlist, 10 macros, 72 pads | r08 |
-| Utilization | 52% at RTL freeze | 51.9% (scan netlist, outline rounded to whole sites and rows) | r21 |
-| DRC (kit deck) | no marker | 0 markers in 863 rules and density | r21 |
-| LVS | pass | pass (128,518 instances, 40,277 nets, 56 ports) | r21 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns at the slow corner (`scripts/macro_slew`) | r21 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); the sign-off item counts the ports' bond pad pins, see below | r21 |
-| Testbench | all runs pass | 12 of 12 on the RTL; on the synthesized and the final netlist from three random starts and all ones (gatesim) | r21 |
-| Mutants | 85% of 30 and 70% of 20 caught | 22 of 30 (73.3%) and 20 of 20 | r21 |
-| Coverage | 90% lines and branches | lines 100%, branches 97.8% | r21 |
-| Scan | eight balanced chains | 8 chains of 660 or 661 flops shift in simulation on the final database | r21 |
-| Four-state | no control output unknown after reset | pass on the final netlist | r21 |
-| Idle standard-cell power | at most 15% of the virus | 9.1% (own script, final SPEF, typical corner) | r21 |
+| Utilization | 52% at RTL freeze | 51.9% (scan netlist, outline rounded to whole sites and rows) | r23 |
+| DRC (kit deck) | no marker | 0 markers in 863 rules and density | r23 |
+| LVS | pass | pass (128,518 instances, 40,277 nets, 56 ports) | r23 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns at the slow corner (`scripts/macro_slew`) | r23 |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); the sign-off item counts the ports' bond pad pins, see below | r23 |
+| Testbench | all runs pass | 12 of 12 on the RTL; on the synthesized and the final netlist from three random starts and all ones (gatesim) | r23 |
+| Mutants | 85% of 30 and 70% of 20 caught | 22 of 30 (73.3%) and 20 of 20 | r23 |
+| Coverage | 90% lines and branches | lines 100%, branches 97.8% | r23 |
+| Scan | eight balanced chains | 8 chains of 660 or 661 flops shift in simulation on the final database | r23 |
+| Four-state | no control output unknown after reset | pass on the final netlist | r23 |
+| Idle standard-cell power | at most 15% of the virus | 9.1% (own script, final SPEF, typical corner) | r23 |
 
-The flow's estimates follow the sign-off's extraction. On r21's base layout
+The flow's estimates follow the sign-off's extraction. On r23's base layout
 global routing's estimate of the sign-off's 100 worst endpoints lies 0.085
 ns below the sign-off's on average (largest difference +0.098 ns), where
-r12's lay 1.302 ns above it (`scripts/compare_paths`, runs r18 and r21).
+r12's lay 1.302 ns above it (`scripts/compare_paths`, runs r18 and r23).
 The routed base layout met setup by the sign-off's extraction before any
 repair (+0.150 ns), and the ECO rounds added port clock buffers and 49 hold
 buffers. The flow's own final report still reads about 0.26 ns optimistic,
 since it times the slow corner with the typical extraction.
 
-The records are `runs/r21_release.rst` (this run), `runs/r20_port_eco.rst`
+The records are `runs/r23_release.rst` (the release run),
+`runs/r21_release.rst` (the closing run), `runs/r20_port_eco.rst`
 (the port register step on the routed layout), `runs/r19_release.rst`,
 `runs/r18_correlation.rst` (the wire values, the port registers and the SRAM
 inputs), `runs/r17_release.rst` and `runs/r12_release.rst`;
@@ -144,7 +137,7 @@ in for the item, which stays open with a `tool:` reason.
 
 `make views` writes what chip integration receives into `build/views`, from
 the final database and the sign-off's extraction, and reads each view back
-with the tool that uses it. `make signoff` runs it; r21's views passed.
+with the tool that uses it. `make signoff` runs it; r23's views passed.
 
 | View | Where | Read back by |
 |---|---|---|
@@ -152,8 +145,8 @@ with the tool that uses it. `make signoff` runs it; r21's views passed.
 | LEF abstract, pins on the bond pads | `lef/sopron_fwp.lef` | OpenROAD with the kit's technology LEF |
 | Liberty models, slow, typical and fast, each from its own session | `lib/sopron_fwp_CORNER.lib` | OpenROAD |
 | Verilog netlist, with and without supply pins | `verilog/sopron_fwp.v`, `verilog/sopron_fwp_pg.v` | OpenROAD, linked against the LEFs |
-| SPEF of each corner, the sign-off's extraction | `spef/CORNER.spef` | copied, not read back |
-| SDC of each mode (func, shift, capture) | `sdc/MODE.sdc` | copied, not read back |
+| SPEF of each corner, the sign-off's extraction | `spef/CORNER.spef` | copied; the sign-off's timing read these files |
+| SDC of each mode (func, shift, capture) | `sdc/MODE.sdc` | joined from the mode's files that the sign-off reads; not read back on their own |
 
 The models count the report bus and rpt_clk from adc_clk, since a generated
 clock on an output port gives no arc in Liberty. `make pinout
