@@ -595,10 +595,14 @@ Core VDD and VSS enter through five pairs of pads, each joined to a core
 ring on TopMetal1 and TopMetal2 by a stub of its own. TopMetal1 carries
 vertical straps 10 um wide at a 100 um pitch, with a pair centred on the
 spine, and TopMetal2 horizontal straps 10 um wide with a pair over each pair
-channel. Metal5 straps 2 um wide run horizontally, one VDD and VSS pair
-centred on each channel, so that every macro has two or three straps of each
-net across its Metal4 supply stripes. Because Metal5 runs in the direction of
-the Metal1 rails, the rails are joined to it through Metal4 straps 1.2 um wide
+channel. Metal5 straps 2 um wide run horizontally over the whole core, one
+VDD and VSS pair every 60.9 um (a ninth of the spacing of the macro pairs),
+placed so that a pair lies on each pair channel. Every macro therefore has
+two or three straps of each net across its Metal4 supply stripes. The straps
+take about a tenth of the Metal5 routing tracks: 8.8% and 9.2% in the 200 um
+windows around the worst drop points of VDD and VSS in release run r23, as
+counted by ``scripts/ir_maps``. Because Metal5 runs in the direction of the
+Metal1 rails, the rails are joined to it through Metal4 straps 1.2 um wide
 at a 48.96 um pitch a net, each with a three-cut stack down to Metal1.
 
 The static drop limit at the power virus's own power is 1.6% (19.2 mV) on

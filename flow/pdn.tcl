@@ -207,20 +207,23 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width -spaci
   -core_offsets $ring_offset -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# IR budget at the power virus, 48 mA and 19.2 mV on each net: 3 mV for the
-# pads, stubs and ring, 4 mV for the TopMetal mesh and 6 mV from Metal5 down
-# to the rails, with the rest held back for routing and repair. The hottest
-# rows draw 0.2 A/mm2 over 25 um squares.
+# IR budget on each net at 1.25 times the power virus, 78 mA (the virus draws
+# 62.7 mA in scripts/ir_maps), held to the 19.2 mV allowed at the virus
+# itself: 3 mV for the pads, stubs and ring, 4 mV for the TopMetal mesh and
+# 6 mV from Metal5 down to the rails, with the rest held back for routing and
+# repair. The hottest rows draw 0.2 A/mm2 over 25 um squares. No command
+# below reads these currents, so the widths and pitches are constants sized
+# from them.
 # Metal4 straps lie every 48.96 um on each net, started at the core edge,
 # which puts both nets in the 40 um bands beside the macro columns. A stack
 # from a rail to Metal4 (three cuts of 20 ohm on each level) then serves
-# 7.56 x 49 um of rows, 74 uA or 1.5 mV. One Metal5 pair lies over each pair
-# channel (a ninth of the pair spacing, 60.9 um), because the channel's Metal4
-# ends at the macros. That keeps Metal4 runs under 31 um and each Via4 array
-# under 0.6 mA (1.5 mV), and TopMetal1 every 100 um keeps the Metal5 runs to
-# 0.8 mV, which brings the stack to about 4.7 mV.
+# 7.56 x 49 um of rows, 74 uA or 1.5 mV. Metal5 pairs lie every 60.9 um, a
+# ninth of the pair spacing, so that one lies over each pair channel, where
+# the channel's Metal4 ends at the macros. That keeps Metal4 runs under 31 um
+# and each Via4 array under 0.6 mA (1.5 mV), and TopMetal1 every 100 um keeps
+# the Metal5 runs to 0.8 mV, which brings the stack to about 4.7 mV.
 # The 10 um TopMetal straps at 100 and 110 um form a mesh of about 0.18 ohm a
-# square, which drops 0.07 x 48 mA x 0.18 = 0.7 mV from the ring to the middle
+# square, which drops 0.07 x 78 mA x 0.18 = 1.0 mV from the ring to the middle
 # of the core. Its TopMetal2 pairs lie over the pair channels and a TopMetal1
 # pair over the spine, where the banks and the filter draw most.
 set core_y [ord::dbu_to_microns [$core yMin]]

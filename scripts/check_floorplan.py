@@ -94,6 +94,19 @@ def main():
     print(f"core {microns(core.dx()):.2f} x {microns(core.dy()):.2f} um, "
           f"die {microns(die.dx()):.2f} x {microns(die.dy()):.2f} um")
 
+    # outline and core as the flow settings give them
+    settings = flow_settings(os.path.join(root, "flow", "config.mk"))
+    for label, key, box in (("die", "DIE_AREA", die), ("core", "CORE_AREA", core)):
+        corners = [microns(value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+        try:
+            expected = [float(value) for value in settings.get(key, "").split()]
+        except ValueError:
+            expected = []
+        if len(expected) != 4 or any(abs(actual - wanted) > 0.0005
+                                     for actual, wanted in zip(corners, expected)):
+            fail(f"{label} is {' '.join(f'{value:g}' for value in corners)} um, "
+                 f"{key} in flow/config.mk is {settings.get(key)}")
+
     # macros: count, orientation, band, core
     macros = {}
     for inst in block.getInsts():
@@ -182,7 +195,6 @@ def main():
     print("pads by side: " + ", ".join(f"{side} {counts[side]}" for side in SIDE_COUNTS))
 
     # routing layers in the flow settings
-    settings = flow_settings(os.path.join(root, "flow", "config.mk"))
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
     if layers != SIGNAL_LAYERS:
         fail(f"signal routing layers are {layers[0]}..{layers[1]}, expected "

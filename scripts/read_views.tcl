@@ -1,5 +1,5 @@
 # Usage: VIEW=lef|liberty|netlist FILE=view DATABASE=database.txt
-#   openroad -exit -no_init scripts/read_views.tcl
+#   [ARRIVALS=out.txt ABSTRACT=design.lef SDC=model.sdc] openroad -exit -no_init scripts/read_views.tcl
 # Each view is read back by itself and held to the ports and instance count
 # that write_views.tcl took from the database.
 
@@ -23,6 +23,7 @@ set design ""
 set instances 0
 set all_ports {}
 set signal_ports {}
+set directions {}
 set stream [open $::env(DATABASE)]
 foreach line [split [read $stream] \n] {
   switch [lindex $line 0] {
@@ -31,6 +32,7 @@ foreach line [split [read $stream] \n] {
     die { set die [lrange $line 1 2] }
     port {
       lappend all_ports [lindex $line 1]
+      dict set directions [lindex $line 1] [lindex $line 2]
       if { [lindex $line 3] == "SIGNAL" } {
         lappend signal_ports [lindex $line 1]
       }
@@ -42,6 +44,8 @@ if { $design == "" || [llength $signal_ports] == 0 } {
   puts "read_views: $::env(DATABASE) names no design or no ports"
   exit 1
 }
+
+source [file dirname [info script]]/arrivals.tcl
 
 proc fail { message } {
   global view file
@@ -118,6 +122,53 @@ switch $view {
     set arcs [llength [$cell timing_arc_sets]]
     if { $arcs == 0 } {
       fail "no timing arcs"
+    }
+
+    # the model as a black box under the model's constraints
+    # A wrapper with the die's ports is timed at the board load, and the
+    # arrivals at the outputs are recorded like those of the design.
+    if { [info exists ::env(ARRIVALS)] && $::env(ARRIVALS) != "" } {
+      foreach name {ABSTRACT SDC} {
+        if { ![info exists ::env($name)] || ![file exists $::env($name)] } {
+          fail "$name is not set or missing"
+        }
+      }
+      read_lef -tech $tech_lef
+      read_lef -library $::env(ABSTRACT)
+      # the board's driving cell in the constraints
+      read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+      set corner [string range [file rootname [file tail $file]] [string length $design]+1 end]
+      read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+      set buses {}
+      foreach name $all_ports {
+        if { [regexp {^(.+)\[(\d+)\]$} $name -> base bit] } {
+          dict lappend buses $base $bit
+        } else {
+          dict set buses $name {}
+        }
+      }
+      set wrapper [file rootname $::env(ARRIVALS)].v
+      set stream [open $wrapper w]
+      puts $stream "module ${design}_wrapper ([join [dict keys $buses] {, }]);"
+      dict for {base bits} $buses {
+        set direction [dict get $directions [expr { $bits == {} ? $base : "$base\[[lindex $bits 0]\]" }]]
+        set range [expr { $bits == {} ? "" : "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " }]
+        puts $stream "  [string map {INPUT input OUTPUT output INOUT inout} $direction] $range$base;"
+      }
+      puts $stream "  $design u_model ([join [lmap base [dict keys $buses] { string cat ".$base" "($base)" }] {, }]);"
+      puts $stream "endmodule"
+      close $stream
+      if { [catch { read_verilog $wrapper; link_design ${design}_wrapper } message] } {
+        fail $message
+      }
+      read_sdc $::env(SDC)
+      set_propagated_clock [all_clocks]
+      set_timing_derate -early 1.0
+      set_timing_derate -late 1.0
+      set problem [write_arrivals $::env(ARRIVALS)]
+      if { $problem != "" } {
+        fail $problem
+      }
     }
     puts "read_views: liberty [file tail $file] pass, [llength $pins] pins, $arcs arc sets"
   }

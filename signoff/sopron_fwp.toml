@@ -59,7 +59,7 @@ name = [
   "u_pad_rpt_data_7/pad",
   "u_pad_rpt_valid/pad",
 ]
-reason = "The 10 pF board load on every output exceeds the max_capacitance of sg13g2_IOPadOut30mA at every corner and its slew limit at the slow and typical corners, while its delay tables reach 30 pF, so these pins are held to the range of their tables."
+reason = "The 10 pF board load on every output exceeds the max_capacitance of sg13g2_IOPadOut30mA at every corner (2.63 pF slow, 4.53 pF typical, 9.69 pF fast). Its tables give the pad a slew at 10 pF of 2.44 ns rising and 2.54 ns falling at the slow corner, 1.62 and 1.67 ns at the typical corner and 1.18 and 1.22 ns at the fast corner, against the library's 1.2 ns limit, so only the fast rising edge meets it. The delay and slew tables reach 30 pF, so these pins are held to the range of their tables."
 
 # clock domain crossings
 
@@ -153,3 +153,148 @@ reason = "Lockup latches (sg13g2_dllrq_1) join two clock trees on a scan chain. 
 workload = "test=virus"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
+
+# faults that the project's own checks must catch; the layout's own
+# parasitics come from this run, so the checks that need a layout read the
+# flow's extraction or the first ECO round's
+
+[[fault]]
+name = "unconstrained_ring_out"
+patch = "tests/faults/unconstrained_ring_out.patch"
+command = "make -o place check-flow NUM_CORES=2"
+says = "unconstrained endpoints, first ring_out"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"]
+
+[[fault]]
+name = "unmatched_sdc_name"
+patch = "tests/faults/unmatched_sdc_name.patch"
+command = "make -o place check-flow NUM_CORES=2"
+says = "port 'rpt_date*' not found"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"]
+
+[[fault]]
+name = "turned_macro_flow"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/turn_macro.py build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"
+command = "make -o place check-flow NUM_CORES=2"
+says = "macro u_core.u_bank_c0_p0.u_macro has orientation R180"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"]
+
+[[fault]]
+name = "unconnected_supply"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/drop_supply.py build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"
+command = "make -o place check-flow NUM_CORES=2"
+says = "/VDD is unconnected"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"]
+
+[[fault]]
+name = "turned_macro_floorplan"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/turn_macro.py build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"
+command = "make -o place check-floorplan"
+says = "u_core.u_bank_c0_p0.u_macro has orientation R180, only R0 and MX are allowed"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"]
+
+[[fault]]
+name = "moved_outline"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/move_outline.py build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"
+command = "make -o place check-floorplan"
+says = "die is 100 0 2540 2440 um"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"]
+
+[[fault]]
+name = "no_core_area"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/clear_core.py build/flow/results/ihp-sg13g2/sopron_fwp/base/2_1_floorplan.odb"
+command = "make utilization"
+says = "the database has no core area"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/base/2_1_floorplan.odb"]
+
+[[fault]]
+name = "narrow_core"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/shrink_core.py build/flow/results/ihp-sg13g2/sopron_fwp/base/2_1_floorplan.odb"
+command = "make utilization"
+says = "over the 52% target"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/base/2_1_floorplan.odb"]
+
+[[fault]]
+name = "broken_chain"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/break_chain.py build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb build/flow/reports/ihp-sg13g2/sopron_fwp/base/3_scan_chains.rpt"
+command = "make -o place scan-sim"
+says = "chain 2: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/base/3_place.odb"]
+
+[[fault]]
+name = "unreset_rpt_valid"
+patch = "tests/faults/unreset_rpt_valid.patch"
+command = "scripts/four_state_sim"
+says = "control output unknown"
+
+[[fault]]
+name = "frame_cycles_low"
+patch = "tests/faults/frame_cycles_low.patch"
+fails = "bench"
+
+[[fault]]
+name = "pinout_swapped_sides"
+patch = "tests/faults/pinout_swapped_sides.patch"
+command = "scripts/pinout build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb faults build/pinout.rst"
+says = "adc_shot is on the south side, the interface specification puts it north"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb"]
+
+[[fault]]
+name = "swapped_pads"
+build = "openroad -exit -no_init -threads 1 tests/faults/swapped_pads.tcl"
+command = "scripts/pinout build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb faults build/pinout.rst"
+says = "in the database, u_pad_adc_ch0_0 in the pad script"
+needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb"]
+
+[[fault]]
+name = "port_skew_tight_limit"
+patch = "tests/faults/port_skew_tight_limit.patch"
+command = "scripts/port_skew build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.spef build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.spef"
+says = "port_skew: slow FAIL"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb",
+  "build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.spef",
+]
+
+[[fault]]
+name = "port_skew_no_spef"
+build = "rm -f build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.spef"
+command = "scripts/port_skew build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.spef build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.spef"
+says = "port_skew: missing build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.spef"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb",
+  "build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.spef",
+]
+
+[[fault]]
+name = "heavy_macro_nets"
+build = "python3 tests/faults/heavy_macro_nets.py"
+command = "scripts/macro_slew build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.spef"
+says = "macro_slew: FAIL"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.odb",
+  "build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.spef",
+]
+
+[[fault]]
+name = "unset_clock_arcs"
+patch = "tests/faults/unset_clock_arcs.patch"
+command = "make views FINAL_ODB=build/flow/results/ihp-sg13g2/sopron_fwp/eco_1/6_final.odb SPEF_DIR=build/signoff/eco_input/2/parasitics VIEWS_DIR=build/fault_views"
+says = "the sign-off's timing has no path rpt_clk adc_clk fall rise"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/eco_1/6_final.odb",
+  "build/signoff/eco_input/2/parasitics/slow_1p08V_125C.spef",
+  "build/signoff/eco_input/2/parasitics/typ_1p20V_25C.spef",
+  "build/signoff/eco_input/2/parasitics/fast_1p32V_m40C.spef",
+]
+
+[[fault]]
+name = "missing_spef"
+build = "rm build/signoff/eco_input/2/parasitics/typ_1p20V_25C.spef"
+command = "make views FINAL_ODB=build/flow/results/ihp-sg13g2/sopron_fwp/eco_1/6_final.odb SPEF_DIR=build/signoff/eco_input/2/parasitics VIEWS_DIR=build/fault_views"
+says = "write_views: missing build/signoff/eco_input/2/parasitics/typ_1p20V_25C.spef"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/eco_1/6_final.odb",
+  "build/signoff/eco_input/2/parasitics/slow_1p08V_125C.spef",
+  "build/signoff/eco_input/2/parasitics/fast_1p32V_m40C.spef",
+]
