@@ -125,6 +125,16 @@ ci-early: place
 
 ci: ci-function check-flow check-floorplan ci-early scan-sim
 
+# the project's own proofs of the mutant survivors, and each proof on a
+# mutant that reaches a pin, which it must fail to prove
+.PHONY: proofs proofs-reaching
+
+proofs:
+	formal/run build/formal
+
+proofs-reaching:
+	formal/run build/formal reaching
+
 # project measurements that the sign-off run does not make
 .PHONY: four-state utilization idle-ratio ir-maps
 
