@@ -154,9 +154,9 @@ workload = "test=virus"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 
-# faults that the project's own checks must catch; the layout's own
-# parasitics come from this run, so the checks that need a layout read the
-# flow's extraction or the first ECO round's
+# faults that the project's own checks must catch; a fault's copy of the
+# build leaves out the folders of the sign-off's own runs, so the checks
+# that need parasitics read the flow's extraction
 
 [[fault]]
 name = "unconstrained_ring_out"
@@ -279,22 +279,19 @@ needs = [
 [[fault]]
 name = "unset_clock_arcs"
 patch = "tests/faults/unset_clock_arcs.patch"
-command = "make views FINAL_ODB=build/flow/results/ihp-sg13g2/sopron_fwp/eco_1/6_final.odb SPEF_DIR=build/signoff/eco_input/2/parasitics VIEWS_DIR=build/fault_views"
+command = "sh tests/faults/views_from_flow.sh"
 says = "the sign-off's timing has no path rpt_clk adc_clk fall rise"
 needs = [
   "build/flow/results/ihp-sg13g2/sopron_fwp/eco_1/6_final.odb",
-  "build/signoff/eco_input/2/parasitics/slow_1p08V_125C.spef",
-  "build/signoff/eco_input/2/parasitics/typ_1p20V_25C.spef",
-  "build/signoff/eco_input/2/parasitics/fast_1p32V_m40C.spef",
+  "build/flow/results/ihp-sg13g2/sopron_fwp/eco_1/6_final.spef",
 ]
 
 [[fault]]
 name = "missing_spef"
-build = "rm build/signoff/eco_input/2/parasitics/typ_1p20V_25C.spef"
-command = "make views FINAL_ODB=build/flow/results/ihp-sg13g2/sopron_fwp/eco_1/6_final.odb SPEF_DIR=build/signoff/eco_input/2/parasitics VIEWS_DIR=build/fault_views"
-says = "write_views: missing build/signoff/eco_input/2/parasitics/typ_1p20V_25C.spef"
+build = "mkdir -p build/fault_spef && touch build/fault_spef/typ_1p20V_25C.dropped"
+command = "sh tests/faults/views_from_flow.sh"
+says = "write_views: missing build/fault_spef/typ_1p20V_25C.spef"
 needs = [
   "build/flow/results/ihp-sg13g2/sopron_fwp/eco_1/6_final.odb",
-  "build/signoff/eco_input/2/parasitics/slow_1p08V_125C.spef",
-  "build/signoff/eco_input/2/parasitics/fast_1p32V_m40C.spef",
+  "build/flow/results/ihp-sg13g2/sopron_fwp/eco_1/6_final.spef",
 ]
