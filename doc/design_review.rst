@@ -7,17 +7,19 @@ power budgets. Each finding below has a failing case, a fix and the test or run
 that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 
 The last column gives what the repository shows today. Bench runs and checks
-are those of run r21 (``make signoff`` on commit ffd434c, from a fresh clone),
-the closing run of release 1.0. All twelve bench runs passed on the RTL. With
-no cell delays, the same twelve passed on the synthesized and on the final
-netlist, each from four initial states (all ones and three random seeds), and
-these 96 netlist runs printed the same checks and figures as the RTL runs.
-Sign-off checks are named by their item, and project scripts by their path.
-The scripts ran on r21's final database. r21's sign-off ended in FAIL on its
-record item, with the mutants and routing items open, and no row below rests
-on these three. Run r23, the release run on commit de3609d, repeated r21's
-checks, figures and script results, with the record item passing. A row
-that no run covers says so.
+are those of run r25 (``make signoff`` on commit 70cb424, from a fresh clone),
+the run of the candidate for release 1.0.1, which built the layout of release
+1.0 again. All twelve bench runs passed on the RTL. With no cell delays, the
+same twelve passed on the synthesized and on the final netlist, each from four
+initial states (all ones and three random seeds), and these 96 netlist runs
+printed the same checks and figures as the RTL runs. Sign-off checks are named
+by their item, and project scripts by their path. The scripts ran on r25's
+final database. r25's sign-off failed on its faults item, where two faults of
+the project's configuration could not run (fixed, and passed in r27), and left
+the mutants and routing items open. No row below rests on these three. The
+project's own checks were each seen to fail on a bad input (records r24 and
+r27), and the proofs of the mutant survivors are recorded in r26. A row that
+no run covers says so.
 
 Findings of the first review
 ----------------------------
@@ -43,10 +45,10 @@ Findings of the first review
      - slow-corner setup on rpt_ready paths in every placed run;
        ``+test=backpressure`` toggles rpt_ready every cycle and checks each
        byte moves once.
-     - Run r21, slack item: the rpt_ready paths keep +0.923 ns of setup at
+     - Run r25, slack item: the rpt_ready paths keep +0.923 ns of setup at
        the slow corner (to u_report_tx.byte_out[3]). On that path rpt_clk
        reached its pin 6.35 ns after adc_clk, later than the 4.3 ns
-       estimated above. ``+test=backpressure`` passed in r21 with rpt_ready
+       estimated above. ``+test=backpressure`` passed in r25 with rpt_ready
        toggled every cycle (128 records of 128 in order). The testbench's pin monitor
        fails an offered byte that is withdrawn before it moves, and a byte
        taken twice would break the record comparison.
@@ -58,7 +60,7 @@ Findings of the first review
        laser must fire after that bin.
      - ``+test=peaks`` with the window case (W = 16, DC offset, one echo one
        count above and one at the model's threshold).
-     - ``+test=peaks`` passed in r21 with the window case: W = 16, DC
+     - ``+test=peaks`` passed in r25 with the window case: W = 16, DC
        levels of 64, 30, 150 and 100 codes, and an echo tuned by the case
        generator (model/make_cases.py) to one count above the threshold on
        two channels and exactly on it on the other two. 12 records of 12
@@ -73,7 +75,7 @@ Findings of the first review
      - ``+test=core_reset`` and ``+test=adc_reset``, each followed by frames
        that match the model bin for bin, with an access in the first cycle
        after the reset.
-     - ``+test=core_reset`` and ``+test=adc_reset`` passed in r21: each
+     - ``+test=core_reset`` and ``+test=adc_reset`` passed in r25: each
        reset was set and cleared between bins 239 and 245 of a record, the
        first ring access after it read FRAMES or LATE_STROBES as zero, and
        60 records of 60 followed. Strobe trials on early adc_clk edges
@@ -87,7 +89,7 @@ Findings of the first review
        transmitter; enable and read pointer on the ungated clock; rpt_clk taken
        ahead of the gate.
      - ``+test=backpressure`` with a FIFO that empties in every frame.
-     - ``+test=backpressure`` passed in r21 with random rpt_ready and the
+     - ``+test=backpressure`` passed in r25 with random rpt_ready and the
        report FIFO empty between frames (128 records of 128), and the pin
        monitor saw no rpt_valid drop inside a record.
    * - DR-5
@@ -97,14 +99,14 @@ Findings of the first review
      - Per-channel bank select toggled after the channel's own last write and
        carried with each sample; filter starts when all four have changed.
      - ``+test=virus`` (back-to-back shots at N = 4, every record checked).
-     - ``+test=virus`` passed in r21: four frames of N = 4 with no gap
+     - ``+test=virus`` passed in r25: four frames of N = 4 with no gap
        between shots, 128 records of 128 in order.
    * - DR-6
      - Status counters in a gated register file never counted.
      - medium
      - Each counter in the unit that raises its event, on that unit's clock.
      - ``+test=backpressure`` reads DROPPED, EXTRA_PEAKS and LATE_STROBES.
-     - ``+test=backpressure`` passed in r21 and read DROPPED 126,
+     - ``+test=backpressure`` passed in r25 and read DROPPED 126,
        LATE_STROBES 9 and EXTRA_PEAKS 0 as due. Each soft reset cleared only
        its own counters. A nonzero EXTRA_PEAKS is read in ``+test=peaks``
        (8, as due).
@@ -115,10 +117,13 @@ Findings of the first review
      - Outside pins of the eleven output pads listed under
        ``[[timing.macro_pin]]``, held to their tables' range.
      - electrical check of the sign-off run.
-     - Partly covered. The electrical item of r21 holds the eleven pins to
+     - Partly covered. The electrical item of r25 holds the eleven pins to
        the 30 pF range of their delay tables (10 pF, pass) and does not judge
-       their slew, which r21's timing reports give as 2.44 to 2.54 ns at the
-       slow corner. The board side is not covered by any run, and the
+       their slew. The pad's tables give 2.44 and 2.54 ns (rise, fall) at
+       10 pF at the slow corner, 1.62 and 1.67 ns at the typical and 1.18
+       and 1.22 ns at the fast corner, against the 1.2 ns limit of its
+       library, and the written reason of ``[[timing.macro_pin]]`` gives
+       these figures. The board side is not covered by any run, and the
        integration notes, section Output pads at board load, state what it
        needs.
    * - DR-8
@@ -130,7 +135,7 @@ Findings of the first review
      - hold repair count and channel congestion of the first routed run.
      - Run r05, third pass (first routed trial): 586 hold buffers and 42
        report bus delay cells with no global routing overflow. Run r08: 636
-       hold buffers, overflow 0. In r21 global routing ended with no
+       hold buffers, overflow 0. In r25 global routing ended with no
        overflow, and macro input hold is met at every corner (worst
        +0.080 ns at u_bank_c2_p0 B_DIN[17], fast). Congestion
        was judged as overflow of the whole die, and no run measured the pair
@@ -143,8 +148,10 @@ Findings of the first review
        east core edges.
      - floorplan check in CI.
      - scripts/check_floorplan.py (``make check-floorplan``, part of
-       ``make ci``) fails a macro inside the 60 um band. It passed on a fresh
-       clone in run r07, and ``make signoff`` did not run it in r21.
+       ``make ci``) fails a macro inside the 60 um band. It passes in every
+       CI run, and the faults item of r25 planted a turned macro and a moved
+       die outline in copies of the placed database, both of which it
+       rejected (record r24).
    * - DR-10
      - A clipped echo's plateau is missed by a strict maximum and gives a zero
        denominator with a loose one.
@@ -152,17 +159,17 @@ Findings of the first review
      - Rising strictly, then a fall after any run of equal bins; offset 0 for a
        zero denominator.
      - ``+test=peaks`` (clipped echo).
-     - ``+test=peaks`` passed in r21 with a clipped echo of five bins
+     - ``+test=peaks`` passed in r25 with a clipped echo of five bins
        at 2040 on channel 2, reported once (46 records of 46). Not covered:
        the offset 0 for a zero denominator, which no echo reaches under the
-       peak rule. r21's branch coverage counts the line as reached, but no
+       peak rule. r25's branch coverage counts the line as reached, but no
        record showed it.
    * - DR-11
      - A peak at bin 511 has no right neighbour.
      - low
      - Search ends at bin 510; a plateau reaching bin 511 is dropped.
      - ``+test=peaks`` (echo at the end of the record).
-     - ``+test=peaks`` passed in r21: a peak on bin 510 of channel 2 is
+     - ``+test=peaks`` passed in r25: a peak on bin 510 of channel 2 is
        reported, and a plateau (channel 1) and a rise (channel 3) that run
        into bin 511 are dropped.
    * - DR-12
@@ -170,7 +177,7 @@ Findings of the first review
      - medium
      - Register file reset by rst_n alone.
      - ``+test=ring`` and ``+test=core_reset`` set and clear each soft reset.
-     - ``+test=ring`` passed in r21: CONTROL written with 0003, 0002,
+     - ``+test=ring`` passed in r25: CONTROL written with 0003, 0002,
        0001 and 0000, each write acknowledged and read back, the read of 0003
        with both soft resets held. ``+test=core_reset`` and
        ``+test=adc_reset`` set and cleared each bit in mid-record.
@@ -180,9 +187,9 @@ Findings of the first review
      - Forwarding from the writes of the two edges before the add.
      - ``+test=spacing`` (other ADC rates give one-cycle bubbles inside a
        word).
-     - ``+test=spacing`` passed in r21 with adc_clk at 9.1, 7.4 and
+     - ``+test=spacing`` passed in r25 with adc_clk at 9.1, 7.4 and
        14.3 ns and 0.2 to 0.6 ns of jitter, 26 records of 26 at each rate, and
-       r21's branch coverage leaves no branch of the accumulator unreached.
+       r25's branch coverage leaves no branch of the accumulator unreached.
        The bench does not report at which samples a write met a read on
        one edge.
    * - DR-14
@@ -191,7 +198,7 @@ Findings of the first review
      - Soft resets applied synchronously; the ADC reset reaches the report
        side only between records.
      - ``+test=adc_reset`` resets during a transfer.
-     - ``+test=adc_reset`` passed in r21: with a record stalled on the
+     - ``+test=adc_reset`` passed in r25: with a record stalled on the
        bus the reset was set at bin 243, the record finished whole and the
        rest of the report FIFO was dropped. Clearing the reset 0 to 60 ns
        after a stall ends left the FIFO emptied or whole in each of 13
@@ -201,7 +208,7 @@ Findings of the first review
      - medium
      - With test_mode high every clear comes from rst_n.
      - scan shift simulation with those bits toggling.
-     - scripts/scan_shift_sim passed on r21's final database: with
+     - scripts/scan_shift_sim passed on r25's final database: with
        test_mode and scan_en high, pseudo-random streams through all 8 chains
        toggle control[1] and control[0] (registers 308 and 309 of chain 5),
        and every bit arrived after exactly its chain's length.
@@ -211,7 +218,7 @@ Findings of the first review
      - low
      - One synchronizer per branch.
      - crossings and timing checks of the sign-off run.
-     - Run r21, crossings item reset/rst_n: 8 crossings, the two stages
+     - Run r25, crossings item reset/rst_n: 8 crossings, the two stages
        of each of the four release synchronizers (core, ring, adc capture,
        adc report). The recovery and removal items pass at every corner
        (worst removal +0.160 ns, fast). No check shows on its own that no
@@ -222,7 +229,7 @@ Findings of the first review
      - medium
      - Pad and strobe registers on the ungated capture branch.
      - ``+test=idle`` ends with a shot that must open a record.
-     - ``+test=idle`` passed in r21: 40 us with idle ADC codes and no
+     - ``+test=idle`` passed in r25: 40 us with idle ADC codes and no
        shot, then the case's shots, 26 records of 26, so the first shot after
        the idle time opened its record.
    * - DR-18
@@ -232,7 +239,7 @@ Findings of the first review
      - Both branches balanced to the mean.
      - scripts/port_skew in ``make signoff``, with the sign-off's
        parasitics.
-     - **Met** in r21. scripts/port_skew measures as this row states: the
+     - **Met** in r25. scripts/port_skew measures as this row states: the
        report and rpt_ready registers, the worst groups, lie 258 ps from the
        mean of all 723 adc_clk registers at the slow corner, 42 ps inside
        the limit, and every group is within 107 ps at the fast corner. The
@@ -268,7 +275,7 @@ Findings of the second review
        the next different bin is lower and dropped when it is higher.
      - ``+test=peaks`` (the same bins, one echo expected); the reference model
        follows the rule.
-     - ``+test=peaks`` passed in r21. Channel 2 of the peaks case holds
+     - ``+test=peaks`` passed in r25. Channel 2 of the peaks case holds
        these bins with TAP 0 = 1 and the other taps zero, so the filtered
        bins are the sums. The case generator asserts one peak, at the 1300
        bin. model/test_model.py holds the same example, but neither CI nor a
@@ -281,7 +288,7 @@ Findings of the second review
      - Soft resets act through the flops' asynchronous clears from a flop on
        the ungated clock, and every gate enable includes its domain's reset.
      - ``+test=core_reset`` with shots spaced far apart.
-     - ``+test=core_reset`` passed in r21: two shots 300 adc_clk cycles
+     - ``+test=core_reset`` passed in r25: two shots 300 adc_clk cycles
        apart, a core reset after them, then the case with 300-cycle gaps,
        60 records of 60 from shot 1. The bench does not observe that the
        accumulation gate was closed when the reset came.
@@ -294,7 +301,7 @@ Findings of the second review
        until it has seen 43 zero bits; the host sends that idle run after
        reset.
      - ``+test=rst_n`` sends a frame for the next die across the release.
-     - ``+test=rst_n`` passed in r21: a hop-1 frame sent across the
+     - ``+test=rst_n`` passed in r25: a hop-1 frame sent across the
        release passed on with 2 leading bits lost (up to 3 allowed), hop-0
        and hop-1 frames before the idle run passed on unchanged and were not
        decoded, and a write on bit 47 after the release was acknowledged.
@@ -308,7 +315,7 @@ Findings of the second review
      - ``+test=core_reset`` resets with an empty report FIFO after many
        records; the outcome of the synchronizers' resolution is not shown by
        an RTL simulation.
-     - ``+test=core_reset`` passed in r21 (no record after a core reset of
+     - ``+test=core_reset`` passed in r25 (no record after a core reset of
        the empty report FIFO), and ``+test=adc_reset`` cleared the ADC reset
        in 13 trials around a record boundary with core_clk at 7.14 and
        9.5 ns, none giving a stale or repeated record. Not covered: the
@@ -325,7 +332,7 @@ about 45 cycles against the 152 cycles that the 2,200-cycle budget leaves
 after 2,048 filter cycles. The ring has about 50 ns of margin each way, and
 the scan shift at 20 MHz over 25 ns.
 
-Run r21 measured these on the layout. The add from the read register to the
+Run r25 measured these on the layout. The add from the read register to the
 write data register is the worst setup path between registers, +0.150 ns in
 functional mode at the slow corner (accumulator 0, read_data0[20] to
 write_data[28]), far from the several nanoseconds estimated above. Only the

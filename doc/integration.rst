@@ -10,24 +10,30 @@ in TopMetal2. The pads stand at an 84 um pitch on the west, south and east
 sides and at 120 um on the north side.
 
 The die is not signed off. Release 1.0 is judged by run r23 (``make
-signoff`` on commit de3609d, built from a fresh clone), whose sign-off ended
+signoff`` on commit de3609d, built from a fresh clone). The candidate for
+release 1.0.1, commit 70cb424, was judged by run r25, whose sign-off ended
 in::
 
-  SIGNOFF OPEN sopron_fwp (not signed off): 27 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF FAIL sopron_fwp (not signed off): 27 passed; failed: faults; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
+
+The faults item failed on two faults of the project's configuration, which
+commit 9a486d0 fixes (run r27), so 1.0.1 is not released yet.
 
 Timing passed in every mode and at every corner, and so did DRC, LVS and the
 electrical, power and static drop checks. Two items stay open under pending
 rows. The mutation check caught 22 of 30 mutants (73.3%, against a bar of
-85%), and the routing check counts the 52 signal port pins on the bond pads
-(TopMetal2) as nets above Metal5, although no signal or clock wire is routed
-there (scripts/signal_layers, 0 of 39,901 routed nets). The skew of the port
-registers (DR-18) passed at both corners (scripts/port_skew, worst 258 ps at
-the slow corner against 300 ps).
+85%), and five of the eight survivors are proved by the project to change
+no pin from reset (run r26). The routing check counts the 52 signal port
+pins on the bond pads (TopMetal2) as nets above Metal5, although no signal
+or clock wire is routed there (scripts/signal_layers, 0 of 39,901 routed
+nets). The skew of the port registers (DR-18) passed at both corners
+(scripts/port_skew, worst 258 ps at the slow corner against 300 ps).
 
 Unless a figure names another run, it comes from run r21 (``make signoff``
 on commit ffd434c), whose layout, sign-off figures and script results r23
-repeated exactly. Commit de3609d differs from ffd434c only in documents, run
-records, the sign-off's recorded figures and the text of its pending rows.
+(release 1.0) and r25 (the candidate for 1.0.1) repeated. Release 1.0.1
+builds the same layout and changes the Liberty models' rpt_clk arc, the
+project's own checks and documents.
 
 Supplies
 --------

@@ -283,6 +283,39 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r25
+     - 70cb424, fresh clone (make signoff), candidate for release 1.0.1
+     - as r23, sign-off verdict SIGNOFF FAIL (faults; mutants and routing open)
+     - +0.150 / 0 (func, slow, extracted)
+     - +0.923
+     - +0.025
+     - +45.68
+     - +0.080 (fast)
+     - 0
+     - 0 (router); kit deck: 0
+     - 699,591
+   * - r26
+     - 37d758b, fresh clone
+     - proofs of the mutant survivors (5 of 8 proved)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r27
+     - 9a486d0 on r25's build
+     - sign-off faults item alone, 18 of 18 caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -300,12 +333,13 @@ r08 and r09 are recorded in r08_first_full_pass.rst and r09_eco.rst, r10 in
 r10_eco_trial.rst, r11 in r11_clock_tree.rst, r12 in r12_release.rst, and
 r13 to r16 in r13_after_release.rst, r17 in r17_release.rst, r18 in
 r18_correlation.rst, r19 in r19_release.rst, r20 in r20_port_eco.rst,
-r21 and r22 in r21_release.rst, r23 in r23_release.rst and r24 in
-r24_own_checks.rst.
+r21 and r22 in r21_release.rst, r23 in r23_release.rst, r24 in
+r24_own_checks.rst, r25 and r27 in r25_release.rst and r26 in
+r26_mutant_proofs.rst.
 
 Records: r01_first_placement.rst, r02_scan_chains.rst, r03_rtl_paths.rst,
 r04_trial_netlist.rst, r05_trial_route.rst, r08_first_full_pass.rst,
 r09_eco.rst, r10_eco_trial.rst, r11_clock_tree.rst, r12_release.rst,
 r13_after_release.rst, r17_release.rst, r18_correlation.rst,
 r19_release.rst, r20_port_eco.rst, r21_release.rst, r23_release.rst,
-r24_own_checks.rst.
+r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst.

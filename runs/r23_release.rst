@@ -118,7 +118,7 @@ Every item of the release script passed, with r21's results:
      - grt against signoff -0.085 ns on average (max +0.098 ns), routed
        against signoff +0.265 ns
 
-The layout picture (``runs/r23_route.png``) and the four drop maps are byte
-for byte those of r21. ``doc/pinout.rst`` was written again from r23's
+The layout picture (``runs/r23_route.png``, now ``runs/r25_route.png``)
+and the four drop maps are byte for byte those of r21. ``doc/pinout.rst`` was written again from r23's
 database and differs from r21's only in its run name. The database and GDS
 checksums were not compared with r21's, whose build folder is gone.

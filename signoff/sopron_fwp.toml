@@ -154,9 +154,9 @@ workload = "test=virus"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
 
-# faults that the project's own checks must catch; a fault's copy of the
-# build leaves out the folders of the sign-off's own runs, so the checks
-# that need parasitics read the flow's extraction
+# faults that the project's own checks must catch; the checks that need
+# parasitics read the flow's extraction, since a fault's copy of the build
+# lacked the sign-off's extraction of the ECO rounds in r25
 
 [[fault]]
 name = "unconstrained_ring_out"

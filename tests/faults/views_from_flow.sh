@@ -1,7 +1,7 @@
 #!/bin/sh
 # The views of the first ECO round's layout, with the flow's extraction
-# standing in for every corner's. The sign-off's extractions lie in folders
-# of its own runs, which a fault's copy of the build leaves out.
+# standing in for every corner's. A fault's copy of the build lacked the
+# sign-off's extractions of the ECO rounds in run r25.
 set -eu
 
 results=build/flow/results/ihp-sg13g2/sopron_fwp/eco_1

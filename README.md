@@ -10,79 +10,119 @@ serial register ring on its own clock configures it.
 
 ## Release status
 
-Release 1.0 is made from commit de3609d. Its release run is r23, `make
-signoff` on that commit from a fresh clone into an empty build folder, and
-its sign-off ended in:
+Release 1.0 (commit de3609d, run r23) is the current release. Release
+1.0.1 is not made yet. Its candidate, commit 70cb424, was judged by run r25,
+`make signoff` on that commit from a fresh clone into an empty build folder,
+and its sign-off ended in:
 
-    SIGNOFF OPEN sopron_fwp (not signed off): 27 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL sopron_fwp (not signed off): 27 passed; failed: faults; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
 
-The die is therefore not signed off. Every check that judges the design
-passed: setup and hold in every mode and corner, clock slew and port skew,
-electrical limits, power and static drop at the virus window, DRC, LVS, the
-bench, gate-level simulation, equivalence, coverage and the record of the
-closing run's figures. The project's own scripts all passed as well: scan
-shift, four-state, utilization, signal layers, idle ratio, IR maps, port
-skew (DR-18), SRAM input slew, correlation and the hand-off views. The lock
-item is not applicable in the release clone, which lies outside the
-project's folder tree; `signoff lock` passes in the working checkout.
+The faults item failed on two of its 18 entries, and the fault is the
+project's: the two faults of the hand-off views read the sign-off's
+extraction of the ECO rounds from the folder of an earlier sign-off run,
+which the sign-off's copy of the build lacked, so their commands failed on
+the clean copy. The other 16 bad inputs were caught. Commit 9a486d0 makes
+those two read the flow's extraction, and `signoff run --only faults` of
+that commit on r25's build then caught all 18 (run r27). A whole `make
+signoff` of the closing commit is still to be run, and until it ends in
+SIGNOFF OPEN with only the two rows below, 1.0.1 is not released.
 
-r23 repeated the closing run r21 (`make signoff` on commit ffd434c) exactly:
-the same sign-off figures, apart from the RTL simulation's run time, the
-same script results and a byte-identical layout picture and drop maps. The
-figures below are r23's. Commit de3609d differs from ffd434c only in
-documents, run records, the recorded figures (`runs/signoff.csv`, from a
-`signoff run --record` on r21's database) and the text of the pending rows.
-See `runs/r23_release.rst`.
+The die is not signed off. Apart from the faults item, every check that
+judges the design passed in r25, as in release 1.0: setup and hold in every
+mode and corner, clock slew and port skew, electrical limits, power and
+static drop at the virus window, DRC, LVS, the bench, gate-level simulation,
+equivalence, coverage and the record of the closing run's figures. The
+project's scripts all passed: lock, scan shift, four-state, utilization,
+signal layers, idle ratio, IR maps, port skew (DR-18), SRAM input slew,
+correlation and the hand-off views.
+
+Apart from the faults item, r25 repeated r23: all 109 sign-off figures
+but the RTL simulation's run time, the eight surviving mutants, the twelve
+bench logs, every script result, the layout picture and the four drop
+maps. The GDS and database files differ from r23's only in the dates of
+writing and in the clone's folder name, which synthesis writes into some
+net names (`runs/r25_release.rst`). `runs/signoff.csv` was not renewed,
+since no recorded figure moved.
 
 Open rows of `signoff/pending`, each with its figure:
 
-- mutants: 22 of 30 caught (73.3%, bar 85%), the control draw 20 of 20.
-  Each of the eight survivors was simulated with trials aimed at it, and
-  none has an effect that the specification defines; the row gives each
-  one's place and reason;
+- mutants, a `tool:` row: 22 of 30 caught (73.3%, bar 85%), the control draw
+  20 of 20. The figure varies between runs of one commit: the sign-off's
+  bounded proof of mutant 4 finishes within its time limit in some runs, and
+  a caught mutant then replaces it (23 of 30), and in others it does not (22
+  of 30, as in r23 and r25). No check found a trace from reset in which a
+  pin differs. The project's own unbounded proofs (`make proofs`, record
+  r26) show that five survivors (3, 4, 6, 13 and 31) change no pin from
+  reset. Three stay undecided: 7 and 22 are proved only under an assumed
+  spacing of finished frames, and 8's proofs hit their time limits. The row
+  gives each survivor's place, proof and invariants;
 - the routing item's `tool:` row: the check counts the 52 signal ports as
   nets above Metal5 because their pins lie on the bond pads in TopMetal2.
-  `scripts/signal_layers` stands in: 0 of 39,901 routed nets have wire
-  above Metal5. Tried again with signoff 1.6d in r23, with the same result.
+  `scripts/signal_layers` stands in: 0 of 39,901 routed nets have wire above
+  Metal5. Tried again with signoff 1.6d in r25, with the same result.
 
 The RTL is frozen at commit dd34ea2, and the floorplan is built to the
 frozen outline: a core of 1,719.36 x 1,719.90 um at 51.9% utilization of the
 scan netlist, in a die of 2,440 um square (die_area_um2 5,953,600).
 
-## Release notes, 1.0
+## Release notes, 1.0.1 (candidate)
 
-Release 1.0 contains the frozen RTL with its testbench and reference model,
-the constraints of the func, shift and capture modes, the flow that builds
-the routed and repaired layout with seal ring and fill, and the hand-off
-views that `make views` writes from it (LEF abstract, Liberty models at
-three corners, netlists with and without supply pins, SPEF and SDC). The
-pinout (`doc/pinout.rst`), the static drop maps (`doc/ir_drop.rst`) and the
-integration notes (`doc/integration.rst`) are written from r21's database,
-which r23 repeated.
+Release 1.0.1 keeps the layout of 1.0. The RTL, constraints and flow that
+build it are unchanged apart from comments in `flow/pdn.tcl`, and r25 built
+the layout of r23 again. Their GDS and database files differ only in the
+dates of writing and in the clone's folder name, which synthesis writes
+into some net names. It changes:
+
+- the Liberty models. OpenSTA's `write_timing_model` writes a table for both
+  output transitions on every clock edge that reaches an output, and fills
+  the one that the edge never launches from unset memory. In 1.0 this gave
+  rpt_clk a rise 4.7 ns before the falling edge of adc_clk at the slow
+  corner. Those tables are now dropped against the arrivals in the design,
+  rpt_clk is one positive-unate arc from adc_clk, and `make views` compares
+  every clock-to-output arc of each model, timed as a black box at the
+  board load, with the layout timed on the sign-off's libraries and
+  parasitics. In r25 they lie within 0.40% at the slow corner, 0.48% at
+  the typical and 0.56% at the fast corner;
+- the project's own checks are each seen to fail on a bad input (record
+  r24). Eighteen faults in the sign-off configuration are judged in every
+  whole run. In r25 two of them could not run on their clean copy, which
+  commit 9a486d0 fixes (run r27). `scripts/check_floorplan.py` passed a
+  moved die outline and now compares die and core with the flow settings.
+  `scripts/utilization` printed its figure without a limit and now fails
+  above the 52% target;
+- the release summary compares the locked limits (`signoff lock`) in the
+  working checkout, since the release clone can't reach them;
+- the written reason for holding the output pads to their tables gives
+  their capacitance and slew at 10 pF at all three corners. Only the fast
+  corner's rising edge meets the 1.2 ns slew limit (1.18 ns), and its falling
+  edge reads 1.22 ns;
+- the specification's Power grid section describes the Metal5 straps as
+  built, a pair every 60.9 um over the whole core with one on each pair
+  channel, which take about a tenth of the Metal5 tracks. `flow/pdn.tcl`
+  budgets the grid at 78 mA, 1.25 times the 62.7 mA that the virus draws,
+  and no command there reads that figure;
+- the mutant survivors have the proofs in `formal/`, added after r25 started
+  (commit 281abef). They change no file that `make signoff` reads.
 
 It does not contain a measured part, and several effects were not checked:
 I/O supply drop, current density, dynamic drop, simultaneous switching,
 ESD and the package. The integration notes list them. Known limits of the
 views and the layout:
 
-- the Liberty models count rpt_clk and the report bus from adc_clk, and
-  rpt_clk has a falling arc with negative values;
+- the Liberty models count rpt_clk and the report bus from adc_clk;
 - the LEF's obstructions cover the whole die on every layer;
-- the SPEF and SDC views are copied and not read back;
+- the SPEF and SDC views are copied and not read back on their own;
 - the report bus meets setup at the slow corner by 0.025 ns, and DR-18 by
   42 ps at the report registers;
-- at the fast corner the output pads' fall slew at 10 pF is 1.22 ns, over
-  their 1.2 ns limit, while the written reason for holding those pins to
-  their tables names only the slow and typical corners;
-- the grid's Metal5 straps stand at a 60.9 um pitch over the whole core,
-  where the specification's Power grid section describes one Metal5 pair
-  per channel.
+- with core_clk slower than about 100 MHz, outside the specification,
+  frames overlap and FRAME_CYCLES reads wrong (4 in `+test=shots4` at
+  9.97 ns, found while the proofs of mutants 7 and 22 were sought).
 
 ## Routed layout
 
-![Routed layout](runs/r23_route.png)
+![Routed layout](runs/r25_route.png)
 
-Routed layout of run r23, `make signoff` on commit de3609d (standard and
+Routed layout of run r25, `make signoff` on commit 70cb424 (standard and
 filler cells blue, scan flops dark blue, macros dark grey, pads and bond
 pads around the core, grid straps on Metal5, TopMetal1 and TopMetal2).
 
@@ -90,38 +130,41 @@ pads around the core, grid straps on Metal5, TopMetal1 and TopMetal2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | r23 (bench) |
-| Setup, every mode and corner, extracted | no negative slack | +0.025 ns (func, slow, rpt_data[3]) | r23 |
-| Hold, every mode and corner, extracted | no negative slack | +0.080 ns (every mode, fast) | r23 |
-| Clock slew at register pins, typical | 150 ps | 84.9 ps (r19: 162.5 ps) | r23 |
-| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 258 ps at the slow corner (report and rpt_ready; r19: 383 ps), 107 ps at the fast corner, by the own script against the mean of all 723 adc_clk registers | r23 |
-| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.46 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off over the bench's virus window | r23 |
-| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script, virus window, a second analysis at 1.25 times the power) | r23 |
-| Power at the virus window | recorded | 94.4 mW (sign-off, typical corner): 63.5 mW standard cells, 10.8 mW SRAM (Liberty), 20.1 mW pads | r23 |
+| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | r25 (bench) |
+| Setup, every mode and corner, extracted | no negative slack | +0.025 ns (func, slow, rpt_data[3]) | r25 |
+| Hold, every mode and corner, extracted | no negative slack | +0.080 ns (every mode, fast) | r25 |
+| Clock slew at register pins, typical | 150 ps | 84.9 ps (r19: 162.5 ps) | r25 |
+| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 258 ps at the slow corner (report and rpt_ready; r19: 383 ps), 107 ps at the fast corner, by the own script against the mean of all 723 adc_clk registers | r25 |
+| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.46 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off over the bench's virus window | r25 |
+| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script, virus window, a second analysis at 1.25 times the power) | r25 |
+| Power at the virus window | recorded | 94.4 mW (sign-off, typical corner): 63.5 mW standard cells, 10.8 mW SRAM (Liberty), 20.1 mW pads | r25 |
 | Instances | about 31,000 | 31,772 standard cells in the scan netlist, 10 macros, 72 pads | r08 |
-| Utilization | 52% at RTL freeze | 51.9% (scan netlist, outline rounded to whole sites and rows) | r23 |
-| DRC (kit deck) | no marker | 0 markers in 863 rules and density | r23 |
-| LVS | pass | pass (128,518 instances, 40,277 nets, 56 ports) | r23 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns at the slow corner (`scripts/macro_slew`) | r23 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); the sign-off item counts the ports' bond pad pins, see below | r23 |
-| Testbench | all runs pass | 12 of 12 on the RTL; on the synthesized and the final netlist from three random starts and all ones (gatesim) | r23 |
-| Mutants | 85% of 30 and 70% of 20 caught | 22 of 30 (73.3%) and 20 of 20 | r23 |
-| Coverage | 90% lines and branches | lines 100%, branches 97.8% | r23 |
-| Scan | eight balanced chains | 8 chains of 660 or 661 flops shift in simulation on the final database | r23 |
-| Four-state | no control output unknown after reset | pass on the final netlist | r23 |
-| Idle standard-cell power | at most 15% of the virus | 9.1% (own script, final SPEF, typical corner) | r23 |
+| Utilization | 52% at RTL freeze | 51.9% (scan netlist, outline rounded to whole sites and rows) | r25 |
+| DRC (kit deck) | no marker | 0 markers in 863 rules and density | r25 |
+| LVS | pass | pass (128,518 instances, 40,277 nets, 56 ports) | r25 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns at the slow corner (`scripts/macro_slew`) | r25 |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); the sign-off item counts the ports' bond pad pins, see below | r25 |
+| Testbench | all runs pass | 12 of 12 on the RTL; on the synthesized and the final netlist from three random starts and all ones (gatesim) | r25 |
+| Mutants | 85% of 30 and 70% of 20 caught | 22 of 30 (73.3%) and 20 of 20; of the eight survivors, five proved by the project to change no pin from reset (r26) | r25 |
+| Coverage | 90% lines and branches | lines 100%, branches 97.8% | r25 |
+| Scan | eight balanced chains | 8 chains of 660 or 661 flops shift in simulation on the final database | r25 |
+| Four-state | no control output unknown after reset | pass on the final netlist | r25 |
+| Idle standard-cell power | at most 15% of the virus | 9.1% (own script, final SPEF, typical corner) | r25 |
 
-The flow's estimates follow the sign-off's extraction. On r23's base layout
+The flow's estimates follow the sign-off's extraction. On r25's base layout
 global routing's estimate of the sign-off's 100 worst endpoints lies 0.085
 ns below the sign-off's on average (largest difference +0.098 ns), where
-r12's lay 1.302 ns above it (`scripts/compare_paths`, runs r18 and r23).
+r12's lay 1.302 ns above it (`scripts/compare_paths`, runs r18 and r25).
 The routed base layout met setup by the sign-off's extraction before any
 repair (+0.150 ns), and the ECO rounds added port clock buffers and 49 hold
 buffers. The flow's own final report still reads about 0.26 ns optimistic,
 since it times the slow corner with the typical extraction.
 
-The records are `runs/r23_release.rst` (the release run),
-`runs/r21_release.rst` (the closing run), `runs/r20_port_eco.rst`
+The records are `runs/r25_release.rst` (the run of the 1.0.1 candidate, with r27),
+`runs/r26_mutant_proofs.rst` (the proofs of the mutant survivors),
+`runs/r24_own_checks.rst` (the own checks on bad inputs),
+`runs/r23_release.rst` (the release run of 1.0), `runs/r21_release.rst`
+(the closing run), `runs/r20_port_eco.rst`
 (the port register step on the routed layout), `runs/r19_release.rst`,
 `runs/r18_correlation.rst` (the wire values, the port registers and the SRAM
 inputs), `runs/r17_release.rst` and `runs/r12_release.rst`;
@@ -137,19 +180,21 @@ in for the item, which stays open with a `tool:` reason.
 
 `make views` writes what chip integration receives into `build/views`, from
 the final database and the sign-off's extraction, and reads each view back
-with the tool that uses it. `make signoff` runs it; r23's views passed.
+with the tool that uses it. `make signoff` runs it; r25's views passed.
 
 | View | Where | Read back by |
 |---|---|---|
 | GDS with seal ring and fill | `build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.gds` (`make eco`) | the sign-off's DRC and LVS |
 | LEF abstract, pins on the bond pads | `lef/sopron_fwp.lef` | OpenROAD with the kit's technology LEF |
-| Liberty models, slow, typical and fast, each from its own session | `lib/sopron_fwp_CORNER.lib` | OpenROAD |
+| Liberty models, slow, typical and fast, each from its own session | `lib/sopron_fwp_CORNER.lib` | OpenROAD, as a black box timed at the board load; each clock-to-output arc within 1% of the layout's own timing with the sign-off's libraries and parasitics |
 | Verilog netlist, with and without supply pins | `verilog/sopron_fwp.v`, `verilog/sopron_fwp_pg.v` | OpenROAD, linked against the LEFs |
 | SPEF of each corner, the sign-off's extraction | `spef/CORNER.spef` | copied; the sign-off's timing read these files |
 | SDC of each mode (func, shift, capture) | `sdc/MODE.sdc` | joined from the mode's files that the sign-off reads; not read back on their own |
 
 The models count the report bus and rpt_clk from adc_clk, since a generated
-clock on an output port gives no arc in Liberty. `make pinout
+clock on an output port gives no arc in Liberty. rpt_clk is one
+positive-unate combinational arc from adc_clk, so a tool that reads the model
+sees adc_clk pass through it to rpt_clk. `make pinout
 RUN_NAME=RUN` writes `doc/pinout.rst` from the final database and checks it
 against the pin table, the floorplan section and `flow/pad.tcl`.
 `doc/integration.rst` holds the notes for the chip and board team and
@@ -178,6 +223,7 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 | `make views`, `make pinout RUN_NAME=RUN` | the hand-off views in `build/views`, and `doc/pinout.rst` from the final database |
 | `scripts/macro_slew DATABASE.odb SLOW.spef` | slew margin of every macro input pin at the slow corner |
 | `scripts/compare_paths -o DIR LABEL=ODB,PARASITICS ...` | setup of the reference's worst endpoints from several parasitic sources (global routes, a SPEF) |
+| `make proofs`, `make proofs-reaching` | the project's proofs that a mutant survivor changes no pin from reset (`formal/mutant_N/prove`), and each proof on a mutant that reaches a pin, which it must fail to prove |
 | `python3 model/make_cases.py` | rewrites the test cases from the reference model |
 
 `build/` holds every generated file and is not part of the repository.
@@ -193,6 +239,8 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 | `constraints/` | SDC for the func, shift and capture modes and for the flow |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
 | `scripts/` | the project's own checks |
+| `formal/` | the proofs of the mutant survivors |
+| `tests/faults/` | bad inputs that the project's own checks must reject, planted by the sign-off's faults item |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, design review, integration notes, pinout, static drop maps |
 | `runs/` | table of runs and a record of each run that decided something |
