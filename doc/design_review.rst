@@ -9,14 +9,17 @@ that covers it. Bench runs are named by their plusargs (``+test=NAME``).
 The last column gives what the repository shows today. Bench runs and checks
 are those of run r25 (``make signoff`` on commit 70cb424, from a fresh clone),
 the run of the candidate for release 1.0.1, which built the layout of release
-1.0 again. All twelve bench runs passed on the RTL. With no cell delays, the
+1.0 again. Run r31, the release run of 1.0.1 on commit 5b73669, passed the
+same bench runs, netlist runs and scripts with the same figures. All twelve bench runs passed on the RTL. With no cell delays, the
 same twelve passed on the synthesized and on the final netlist, each from four
 initial states (all ones and three random seeds), and these 96 netlist runs
 printed the same checks and figures as the RTL runs. Sign-off checks are named
 by their item, and project scripts by their path. The scripts ran on r25's
 final database. r25's sign-off failed on its faults item, where two faults of
 the project's configuration could not run (fixed, and passed in r27), and left
-the mutants and routing items open. No row below rests on these three. The
+the mutants and routing items open. r31's sign-off caught all 18 faults and
+ended in SIGNOFF OPEN with only the mutants and routing items open. No row
+below rests on those two. The
 project's own checks were each seen to fail on a bad input (records r24 and
 r27), and the proofs of the mutant survivors are recorded in r26. A row that
 no run covers says so.

@@ -9,15 +9,12 @@ outside its 180 um pad row, and each signal port's pin lies on its bond pad
 in TopMetal2. The pads stand at an 84 um pitch on the west, south and east
 sides and at 120 um on the north side.
 
-The die is not signed off. Release 1.0 is judged by run r23 (``make
-signoff`` on commit de3609d, built from a fresh clone). The candidate for
-release 1.0.1, commit 70cb424, was judged by run r25, whose sign-off ended
-in::
+The die is not signed off. Release 1.0.1, commit 5b73669, is judged by run
+r31 (``make signoff``, built from a fresh clone), whose sign-off ended in::
 
-  SIGNOFF FAIL sopron_fwp (not signed off): 27 passed; failed: faults; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
+  SIGNOFF OPEN sopron_fwp (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
 
-The faults item failed on two faults of the project's configuration, which
-commit 9a486d0 fixes (run r27), so 1.0.1 is not released yet.
+Release 1.0 (commit de3609d) was judged by run r23.
 
 Timing passed in every mode and at every corner, and so did DRC, LVS and the
 electrical, power and static drop checks. Two items stay open under pending
@@ -31,7 +28,8 @@ nets). The skew of the port registers (DR-18) passed at both corners
 
 Unless a figure names another run, it comes from run r21 (``make signoff``
 on commit ffd434c), whose layout, sign-off figures and script results r23
-(release 1.0) and r25 (the candidate for 1.0.1) repeated. Release 1.0.1
+(release 1.0), r25 (the candidate for 1.0.1) and r31 (release 1.0.1)
+repeated. Release 1.0.1
 builds the same layout and changes the Liberty models' rpt_clk arc, the
 project's own checks and documents.
 

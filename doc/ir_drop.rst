@@ -11,7 +11,8 @@ The figures and maps were made by ``scripts/ir_maps`` on the final database
 of run r21, which is that of commit ffd434c (``flow/results/ihp-
 sg13g2/sopron_fwp/eco/6_final.odb`` of its release build). Run r23, the
 release run of 1.0 on commit de3609d, and run r25, the run of the candidate
-for 1.0.1 on commit 70cb424, gave the same figures and maps, byte for byte.
+for 1.0.1 on commit 70cb424, and run r31, the release run of 1.0.1 on
+commit 5b73669, gave the same figures and maps, byte for byte.
 
 Feeding the grid
 ----------------

@@ -316,6 +316,83 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r28
+     - 5b73669, fresh clone (make signoff), earlier machine
+     - flow to GDS; stopped during sign-off with the workplace, files not kept
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r29
+     - 5b73669, clone with longer proof limits
+     - mutant 8 proof: quiet proofs passed, report-side comparison timed out at 90 min
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r30
+     - r25's GDS
+     - stricter antenna deck: 0 markers (11,113 with the Ant.b limit at a quarter)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r31
+     - 5b73669, fresh clone (make signoff), release 1.0.1
+     - as r23 and r25, sign-off verdict SIGNOFF OPEN (mutants and routing open)
+     - not read by clock
+     - not read by clock
+     - not read by clock
+     - not read by clock
+     - +0.080 (fast); worst setup of all clocks +0.025
+     - not read
+     - 0 (router); kit deck: 0
+     - 699,591
+   * - r32
+     - 5b73669, clone with longer proof limits
+     - as r29 on this machine, 5,816 s, mutant 8 undecided
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r33
+     - r31's GDS
+     - stricter antenna deck: 0 markers, 37 min 30 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r34
+     - 5b73669, fresh clone
+     - .ci/run with an empty HOME, passed in 17 min 32 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -334,12 +411,13 @@ r10_eco_trial.rst, r11 in r11_clock_tree.rst, r12 in r12_release.rst, and
 r13 to r16 in r13_after_release.rst, r17 in r17_release.rst, r18 in
 r18_correlation.rst, r19 in r19_release.rst, r20 in r20_port_eco.rst,
 r21 and r22 in r21_release.rst, r23 in r23_release.rst, r24 in
-r24_own_checks.rst, r25 and r27 in r25_release.rst and r26 in
-r26_mutant_proofs.rst.
+r24_own_checks.rst, r25 and r27 in r25_release.rst, r26 in
+r26_mutant_proofs.rst, and r28 to r34 in r31_release.rst.
 
 Records: r01_first_placement.rst, r02_scan_chains.rst, r03_rtl_paths.rst,
 r04_trial_netlist.rst, r05_trial_route.rst, r08_first_full_pass.rst,
 r09_eco.rst, r10_eco_trial.rst, r11_clock_tree.rst, r12_release.rst,
 r13_after_release.rst, r17_release.rst, r18_correlation.rst,
 r19_release.rst, r20_port_eco.rst, r21_release.rst, r23_release.rst,
-r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst.
+r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
+r31_release.rst.

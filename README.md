@@ -10,68 +10,57 @@ serial register ring on its own clock configures it.
 
 ## Release status
 
-Release 1.0 (commit de3609d, run r23) is the current release. Release
-1.0.1 is not made yet. Its candidate, commit 70cb424, was judged by run r25,
-`make signoff` on that commit from a fresh clone into an empty build folder,
-and its sign-off ended in:
+Release 1.0.1 is commit 5b73669, judged by run r31: `make signoff` on that
+commit from a fresh clone into an empty build folder. Its sign-off ended in:
 
-    SIGNOFF FAIL sopron_fwp (not signed off): 27 passed; failed: faults; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
+    SIGNOFF OPEN sopron_fwp (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
 
-The faults item failed on two of its 18 entries, and the fault is the
-project's: the two faults of the hand-off views read the sign-off's
-extraction of the ECO rounds from the folder of an earlier sign-off run,
-which the sign-off's copy of the build lacked, so their commands failed on
-the clean copy. The other 16 bad inputs were caught. Commit 9a486d0 makes
-those two read the flow's extraction, and `signoff run --only faults` of
-that commit on r25's build then caught all 18 (run r27). A whole `make
-signoff` of the closing commit is still to be run, and until it ends in
-SIGNOFF OPEN with only the two rows below, 1.0.1 is not released.
+The die is not signed off. Every check that judges the design passed in
+r31: setup and hold in every mode and corner, clock slew and port skew,
+electrical limits, power and static drop at the virus window, DRC, LVS, the
+bench, gate-level simulation, equivalence, coverage, the faults item (18 of
+18 bad inputs caught) and the record of the closing run's figures. Every
+item of the release summary passed: lock, scan shift, four-state,
+utilization, signal layers, idle ratio, IR maps, port skew (DR-18), SRAM
+input slew, correlation and the hand-off views.
 
-The die is not signed off. Apart from the faults item, every check that
-judges the design passed in r25, as in release 1.0: setup and hold in every
-mode and corner, clock slew and port skew, electrical limits, power and
-static drop at the virus window, DRC, LVS, the bench, gate-level simulation,
-equivalence, coverage and the record of the closing run's figures. The
-project's scripts all passed: lock, scan shift, four-state, utilization,
-signal layers, idle ratio, IR maps, port skew (DR-18), SRAM input slew,
-correlation and the hand-off views.
-
-Apart from the faults item, r25 repeated r23: all 109 sign-off figures
-but the RTL simulation's run time, the eight surviving mutants, the twelve
-bench logs, every script result, the layout picture and the four drop
-maps. The GDS and database files differ from r23's only in the dates of
-writing and in the clone's folder name, which synthesis writes into some
-net names (`runs/r25_release.rst`). `runs/signoff.csv` was not renewed,
-since no recorded figure moved.
+r31 repeated r23 (release 1.0) and r25: the ECO logs, the 20 recorded
+figures, the eight surviving mutants, every script result, the layout
+picture and the four drop maps byte for byte. The build folders of r23 and
+r25 were not on this machine, so the GDS and database files were not
+compared with theirs in r31 (`runs/r31_release.rst`). `runs/signoff.csv`
+was not renewed, since no recorded figure moved.
 
 Open rows of `signoff/pending`, each with its figure:
 
 - mutants, a `tool:` row: 22 of 30 caught (73.3%, bar 85%), the control draw
-  20 of 20. The figure varies between runs of one commit: the sign-off's
-  bounded proof of mutant 4 finishes within its time limit in some runs, and
-  a caught mutant then replaces it (23 of 30), and in others it does not (22
-  of 30, as in r23 and r25). No check found a trace from reset in which a
+  20 of 20, in r31. The figure varies between runs of one commit: the
+  sign-off's bounded proof of mutant 4 finishes within its time limit in
+  some runs, and a caught mutant then replaces it (23 of 30), and in others
+  it does not (22 of 30, as in r23, r25 and r31). No check found a trace from reset in which a
   pin differs. The project's own unbounded proofs (`make proofs`, record
   r26) show that five survivors (3, 4, 6, 13 and 31) change no pin from
   reset. Three stay undecided: 7 and 22 are proved only under an assumed
-  spacing of finished frames, and 8's proofs hit their time limits. The row
-  gives each survivor's place, proof and invariants;
+  spacing of finished frames, and 8's comparison of the report sides timed
+  out even at 90 minutes (run r32). The row gives each survivor's place,
+  proof and invariants;
 - the routing item's `tool:` row: the check counts the 52 signal ports as
   nets above Metal5 because their pins lie on the bond pads in TopMetal2.
   `scripts/signal_layers` stands in: 0 of 39,901 routed nets have wire above
-  Metal5. Tried again with signoff 1.6d in r25, with the same result.
+  Metal5. Tried again with signoff 1.6d in r25 and r31, with the same result.
 
 The RTL is frozen at commit dd34ea2, and the floorplan is built to the
 frozen outline: a core of 1,719.36 x 1,719.90 um at 51.9% utilization of the
 scan netlist, in a die of 2,440 um square (die_area_um2 5,953,600).
 
-## Release notes, 1.0.1 (candidate)
+## Release notes, 1.0.1
 
 Release 1.0.1 keeps the layout of 1.0. The RTL, constraints and flow that
-build it are unchanged apart from comments in `flow/pdn.tcl`, and r25 built
-the layout of r23 again. Their GDS and database files differ only in the
+build it are unchanged apart from comments in `flow/pdn.tcl`. r25 built the
+layout of r23 again, with GDS and database files that differ only in the
 dates of writing and in the clone's folder name, which synthesis writes
-into some net names. It changes:
+into some net names, and r31 drew the same layout picture and drop maps.
+It changes:
 
 - the Liberty models. OpenSTA's `write_timing_model` writes a table for both
   output transitions on every clock edge that reaches an output, and fills
@@ -86,7 +75,7 @@ into some net names. It changes:
 - the project's own checks are each seen to fail on a bad input (record
   r24). Eighteen faults in the sign-off configuration are judged in every
   whole run. In r25 two of them could not run on their clean copy, which
-  commit 9a486d0 fixes (run r27). `scripts/check_floorplan.py` passed a
+  commit 9a486d0 fixes; r31 caught all 18. `scripts/check_floorplan.py` passed a
   moved die outline and now compares die and core with the flow settings.
   `scripts/utilization` printed its figure without a limit and now fails
   above the 52% target;
@@ -101,8 +90,8 @@ into some net names. It changes:
   channel, which take about a tenth of the Metal5 tracks. `flow/pdn.tcl`
   budgets the grid at 78 mA, 1.25 times the 62.7 mA that the virus draws,
   and no command there reads that figure;
-- the mutant survivors have the proofs in `formal/`, added after r25 started
-  (commit 281abef). They change no file that `make signoff` reads.
+- the mutant survivors have the project's proofs in `formal/` (`make
+  proofs`, record r26). They change no file that the flow reads.
 
 It does not contain a measured part, and several effects were not checked:
 I/O supply drop, current density, dynamic drop, simultaneous switching,
@@ -122,7 +111,8 @@ views and the layout:
 
 ![Routed layout](runs/r25_route.png)
 
-Routed layout of run r25, `make signoff` on commit 70cb424 (standard and
+Routed layout of run r31, `make signoff` on commit 5b73669, byte for byte
+the picture of r25 (commit 70cb424) (standard and
 filler cells blue, scan flops dark blue, macros dark grey, pads and bond
 pads around the core, grid straps on Metal5, TopMetal1 and TopMetal2).
 
@@ -130,26 +120,26 @@ pads around the core, grid straps on Metal5, TopMetal1 and TopMetal2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | r25 (bench) |
-| Setup, every mode and corner, extracted | no negative slack | +0.025 ns (func, slow, rpt_data[3]) | r25 |
-| Hold, every mode and corner, extracted | no negative slack | +0.080 ns (every mode, fast) | r25 |
-| Clock slew at register pins, typical | 150 ps | 84.9 ps (r19: 162.5 ps) | r25 |
-| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 258 ps at the slow corner (report and rpt_ready; r19: 383 ps), 107 ps at the fast corner, by the own script against the mean of all 723 adc_clk registers | r25 |
-| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.46 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off over the bench's virus window | r25 |
-| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script, virus window, a second analysis at 1.25 times the power) | r25 |
-| Power at the virus window | recorded | 94.4 mW (sign-off, typical corner): 63.5 mW standard cells, 10.8 mW SRAM (Liberty), 20.1 mW pads | r25 |
+| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | r31 (bench) |
+| Setup, every mode and corner, extracted | no negative slack | +0.025 ns (func, slow, rpt_data[3]) | r31 |
+| Hold, every mode and corner, extracted | no negative slack | +0.080 ns (every mode, fast) | r31 |
+| Clock slew at register pins, typical | 150 ps | 84.9 ps (r19: 162.5 ps) | r31 |
+| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 258 ps at the slow corner (report and rpt_ready; r19: 383 ps), 107 ps at the fast corner, by the own script against the mean of all 723 adc_clk registers | r31 |
+| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.46 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off over the bench's virus window | r31 |
+| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script, virus window, a second analysis at 1.25 times the power) | r31 |
+| Power at the virus window | recorded | 94.4 mW (sign-off, typical corner): 63.5 mW standard cells, 10.8 mW SRAM (Liberty), 20.1 mW pads | r31 |
 | Instances | about 31,000 | 31,772 standard cells in the scan netlist, 10 macros, 72 pads | r08 |
-| Utilization | 52% at RTL freeze | 51.9% (scan netlist, outline rounded to whole sites and rows) | r25 |
-| DRC (kit deck) | no marker | 0 markers in 863 rules and density | r25 |
-| LVS | pass | pass (128,518 instances, 40,277 nets, 56 ports) | r25 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns at the slow corner (`scripts/macro_slew`) | r25 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); the sign-off item counts the ports' bond pad pins, see below | r25 |
-| Testbench | all runs pass | 12 of 12 on the RTL; on the synthesized and the final netlist from three random starts and all ones (gatesim) | r25 |
-| Mutants | 85% of 30 and 70% of 20 caught | 22 of 30 (73.3%) and 20 of 20; of the eight survivors, five proved by the project to change no pin from reset (r26) | r25 |
-| Coverage | 90% lines and branches | lines 100%, branches 97.8% | r25 |
-| Scan | eight balanced chains | 8 chains of 660 or 661 flops shift in simulation on the final database | r25 |
-| Four-state | no control output unknown after reset | pass on the final netlist | r25 |
-| Idle standard-cell power | at most 15% of the virus | 9.1% (own script, final SPEF, typical corner) | r25 |
+| Utilization | 52% at RTL freeze | 51.9% (scan netlist, outline rounded to whole sites and rows) | r31 |
+| DRC (kit deck) | no marker | 0 markers in 863 rules and density | r31 |
+| LVS | pass | pass (128,518 instances, 40,277 nets, 56 ports) | r31 |
+| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns at the slow corner (`scripts/macro_slew`) | r31 |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); the sign-off item counts the ports' bond pad pins, see below | r31 |
+| Testbench | all runs pass | 12 of 12 on the RTL; on the synthesized and the final netlist from three random starts and all ones (gatesim) | r31 |
+| Mutants | 85% of 30 and 70% of 20 caught | 22 of 30 (73.3%) and 20 of 20; of the eight survivors, five proved by the project to change no pin from reset (r26) | r31 |
+| Coverage | 90% lines and branches | lines 100%, branches 97.8% | r31 |
+| Scan | eight balanced chains | 8 chains of 660 or 661 flops shift in simulation on the final database | r31 |
+| Four-state | no control output unknown after reset | pass on the final netlist | r31 |
+| Idle standard-cell power | at most 15% of the virus | 9.1% (own script, final SPEF, typical corner) | r31 |
 
 The flow's estimates follow the sign-off's extraction. On r25's base layout
 global routing's estimate of the sign-off's 100 worst endpoints lies 0.085
@@ -160,7 +150,9 @@ repair (+0.150 ns), and the ECO rounds added port clock buffers and 49 hold
 buffers. The flow's own final report still reads about 0.26 ns optimistic,
 since it times the slow corner with the typical extraction.
 
-The records are `runs/r25_release.rst` (the run of the 1.0.1 candidate, with r27),
+The records are `runs/r31_release.rst` (the release run of 1.0.1, with the
+probes r28 to r30 and r32 to r34), `runs/r25_release.rst` (the run of the
+1.0.1 candidate, with r27),
 `runs/r26_mutant_proofs.rst` (the proofs of the mutant survivors),
 `runs/r24_own_checks.rst` (the own checks on bad inputs),
 `runs/r23_release.rst` (the release run of 1.0), `runs/r21_release.rst`
@@ -180,7 +172,7 @@ in for the item, which stays open with a `tool:` reason.
 
 `make views` writes what chip integration receives into `build/views`, from
 the final database and the sign-off's extraction, and reads each view back
-with the tool that uses it. `make signoff` runs it; r25's views passed.
+with the tool that uses it. `make signoff` runs it; r31's views passed.
 
 | View | Where | Read back by |
 |---|---|---|
