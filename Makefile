@@ -88,6 +88,100 @@ eco: eco-parasitics
 $(RESULTS)/6_final.gds:
 	$(MAKE) final
 
+$(ECO_RESULTS)/6_final.gds:
+	$(MAKE) eco
+
+# ECO 1 (release 1.1): the patches in eco/ applied to a copy of the RTL,
+# testbench and model, with the model's cases written again in that copy
+ECO1_SRC = build/eco1/src
+ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_RTL = $(addprefix $(CURDIR)/$(ECO1_SRC)/rtl/,$(notdir $(sort $(wildcard rtl/*.v))))
+ECO1_SYNTH_VARIANT = eco1_synth
+
+.PHONY: eco1-sources eco1-synth
+
+eco1-sources:
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model tests $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	cd $(ECO1_SRC) && python3 model/make_cases.py
+
+# the patched RTL through the release's synthesis, which the ECO level's
+# equivalence is judged against
+eco1-synth: eco1-sources
+	$(ORFS) FLOW_VARIANT=$(ECO1_SYNTH_VARIANT) VERILOG_FILES="$(ECO1_RTL)" synth
+
+# The logic that ECO 1 adds, mapped to the kit's cells for the core clock
+# with the fast carry and the ABC speed script of the flow, and the release's
+# driver and load. Mapped by ABC's default script, F + 16 M took 20 gates
+# and missed setup by 1.4 ns at the slow corner after placement.
+ECO1_LOGIC = build/eco1/logic/threshold_min_logic.blif
+TAPS := $(shell sed -n 's/.*localparam TAPS = \([0-9]*\);.*/\1/p' rtl/fwp_core.v)
+TYP_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ABC_PERIOD = 7142
+
+.PHONY: eco1-logic eco1 eco1-parasitics
+
+eco1-logic:
+	mkdir -p $(dir $(ECO1_LOGIC))
+	printf 'set_driving_cell sg13g2_buf_4\nset_load 6.0\n' > $(dir $(ECO1_LOGIC))abc.constr
+	yosys -q -l $(dir $(ECO1_LOGIC))yosys.log -p "read_liberty -lib $(TYP_LIB); read_verilog eco/threshold_min_logic.v; \
+		chparam -set TAPS $(TAPS) threshold_min_logic; \
+		synth -flatten -top threshold_min_logic -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v; \
+		dfflibmap -liberty $(TYP_LIB); \
+		abc -script $(FLOW_HOME)/scripts/abc_speed.script -D $(ABC_PERIOD) \
+			-constr $(dir $(ECO1_LOGIC))abc.constr -liberty $(TYP_LIB); \
+		opt_clean -purge; \
+		write_blif -buf sg13g2_buf_1 A X $(ECO1_LOGIC); tee -o $(dir $(ECO1_LOGIC))cells.txt stat"
+
+# ECO 1 on the final database of sopron_fwp: the patch (eco/eco1.tcl), then
+# two rounds of timing repair (eco/repair.tcl), each on the sign-off's
+# extraction of the layout before it, as in make eco
+ECO1_VARIANT ?= eco1
+ECO1_PATCH_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)_patch
+ECO1_ROUND1_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)_1
+ECO1_FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)
+ECO1_CHAINS = $(WORK_HOME)/reports/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)_patch/eco1_scan_chains.rpt
+ECO1_INPUT = build/signoff/eco1_input
+ECO1_CONFIG = signoff/sopron_fwp_eco1.toml
+ECO1_REPAIR = $(ORFS) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco1
+
+eco1: eco1-synth eco1-logic $(ECO_RESULTS)/6_final.gds
+	rm -rf $(ECO1_PATCH_RESULTS) $(ECO1_ROUND1_RESULTS) $(ECO1_FINAL_RESULTS) $(ECO1_INPUT)
+	mkdir -p $(ECO1_PATCH_RESULTS) $(ECO1_ROUND1_RESULTS) $(ECO1_FINAL_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO1_PATCH_RESULTS)/6_0_routed.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_PATCH_RESULTS)/6_0_routed.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_PATCH_RESULTS)/6_1_fill.sdc
+	$(ORFS) run FLOW_VARIANT=$(ECO1_VARIANT)_patch RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco1_patch ECO1_LOGIC=$(CURDIR)/$(ECO1_LOGIC) \
+		ECO1_CHAINS_IN=$(WORK_HOME)/reports/ihp-sg13g2/sopron_fwp/base/3_scan_chains.rpt
+	test -s $(ECO1_PATCH_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT)_patch do-6_report
+	$(MAKE) eco1-round ROUND_FROM=$(ECO1_PATCH_RESULTS) ROUND_RESULTS=$(ECO1_ROUND1_RESULTS) \
+		ROUND_VARIANT=$(ECO1_VARIANT)_patch ROUND_NAME=$(ECO1_VARIANT)_1 ROUND_HOLD=0.05 ROUND_INPUT=$(ECO1_INPUT)/1
+	$(MAKE) eco1-round ROUND_FROM=$(ECO1_ROUND1_RESULTS) ROUND_RESULTS=$(ECO1_FINAL_RESULTS) \
+		ROUND_VARIANT=$(ECO1_VARIANT)_1 ROUND_NAME=$(ECO1_VARIANT) ROUND_HOLD=0.08 ROUND_INPUT=$(ECO1_INPUT)/2
+	cp $(ECO1_FINAL_RESULTS)/6_1_fill.sdc $(ECO1_FINAL_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-gds
+	$(KLAYOUT_KIT) -r flow/seal_fill.py -rd input=$(ECO1_FINAL_RESULTS)/6_1_merged.gds \
+		-rd output=$(ECO1_FINAL_RESULTS)/6_final.gds
+
+# one repair round: the sign-off's extraction of ROUND_VARIANT, then the
+# repair into ROUND_NAME and its final report
+.PHONY: eco1-round
+
+eco1-round:
+	signoff run $(ECO1_CONFIG) --only parasitics -D variant=$(ROUND_VARIANT) --out $(ROUND_INPUT)
+	test -s $(ROUND_INPUT)/parasitics/slow_1p08V_125C.spef
+	test -s $(ROUND_INPUT)/parasitics/fast_1p32V_m40C.spef
+	cp $(ROUND_FROM)/6_final.odb $(ROUND_RESULTS)/6_0_routed.odb
+	cp $(ROUND_FROM)/6_1_fill.sdc $(ROUND_RESULTS)/6_0_routed.sdc
+	cp $(ROUND_FROM)/6_1_fill.sdc $(ROUND_RESULTS)/6_1_fill.sdc
+	$(ECO1_REPAIR) FLOW_VARIANT=$(ROUND_NAME) ECO_HOLD_MARGIN=$(ROUND_HOLD) \
+		ECO1_SPEF_DIR=$(CURDIR)/$(ROUND_INPUT)/parasitics ECO1_CELLS=$(ROUND_FROM)/eco1_cells.txt
+	test -s $(ROUND_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ROUND_NAME) do-6_report
+
 # run time of every step so far
 elapsed:
 	$(ORFS) elapsed
@@ -112,18 +206,25 @@ check-flow: place
 clean-flow:
 	rm -rf $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports $(WORK_HOME)/results
 
-# continuous integration: bench, mutants, flow through placement, its checks
-# and the scan shift
+# continuous integration: the ECO level's bench with mutants and coverage,
+# the base level's lock and design, the flow through placement, its checks
+# and the scan shift, and the early sign-off of each level
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-eco1-early
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+ci-function: eco1-sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/ci/base
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/ci/early
 
-ci: ci-function check-flow check-floorplan ci-early scan-sim
+# the ECO level is placed only by the ECO, so its synthesized netlist stands in
+ci-eco1-early: eco1-synth
+	signoff run $(ECO1_CONFIG) --early $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO1_SYNTH_VARIANT)/1_2_yosys.v \
+		--out build/ci/eco1_early
+
+ci: ci-function check-flow check-floorplan ci-early ci-eco1-early scan-sim
 
 # the project's own proofs of the mutant survivors, and each proof on a
 # mutant that reaches a pin, which it must fail to prove
@@ -167,10 +268,10 @@ port-skew:
 	scripts/port_skew $(ECO_RESULTS)/6_final.odb $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
-# hand-off views of the final layout (LEF abstract, Liberty models, netlists,
-# SPEF and SDC), each read back once, and the pinout document
-FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
-SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+# hand-off views of release 1.1's layout (LEF abstract, Liberty models,
+# netlists, SPEF and SDC), each read back once, and the pinout document
+FINAL_ODB ?= $(ECO1_FINAL_RESULTS)/6_final.odb
+SPEF_DIR ?= build/signoff/sopron_fwp_eco1/parasitics
 VIEWS_DIR ?= build/views
 
 .PHONY: views pinout

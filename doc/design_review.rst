@@ -353,3 +353,69 @@ delay. The ring ports keep
 The sign-off's timing of shift and capture is limited by rst_n paths
 (recovery +2.181 ns at the slow corner), and its reports do not give the
 margin of the scan shift paths on their own.
+
+Findings on ECO 1
+-----------------
+
+Release 1.1 adds register THRESHOLD_MIN by ECO 1 on the final routed
+database of release 1.0.1 (the specification, section Threshold). The ECO
+adds about 62 flops: 16 for THRESHOLD_MIN in the register file, 16 for M as
+taken at the start of each channel's detection and 30 for F + 16 M. With a
+30-bit adder and a 30-bit comparator it is estimated at 250 to 300 cells, and
+no cell of the 1.0.1 database moves. The ECO level named below is the sign-off
+level that judges release 1.1. Every row is covered by the sign-off run of
+release 1.1, which has not been made yet, so this table has no evidence
+column and none of its rows is shown to pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - THRESHOLD_MIN counted in plain filter LSBs could not hold back a side
+       lobe. At 256 shots (SHOTS 255) with TAPS 12 and centre taps 64, 127
+       and 64, an echo of three bins at code 255 in a dark channel at code 8
+       (S = 0) peaks 16,124,160 above F, and a side lobe of 1% stands 161,242
+       above F, while M = 0xFFFF raised the threshold only 65,535 above F.
+     - high
+     - M in units of 16 filter LSBs, tested as y > F + 16 M, which reaches
+       1,048,560 above F. F + 16 M still fits 30 bits signed.
+     - A bench trial of the ECO level at 256 shots with a full-scale echo,
+       whose side lobes are held back at a set M while the echo is reported.
+   * - ECO-2
+     - The ``[frozen]`` table was to list the removed fillers as the only
+       exception to placement. Fillers and decaps are physical-only cells,
+       which the placement item does not judge, so the exception would match
+       nothing, and the frozen check fails an exception that is not used.
+     - medium
+     - Placement kept with no exception. The goal on cells added bounds the
+       new cells and the hold buffers.
+     - The frozen item of the ECO level's sign-off run.
+   * - ECO-3
+     - The kit's flip-flops have no enable pin, so each new flop needs a
+       multiplexer at its input, and the ECO comes to about 250 to 300 cells
+       rather than the 210 first estimated.
+     - low
+     - Estimate raised to 250 to 300 cells, and the goal on cells added set
+       from the patched synthesis.
+     - The ECO log's count of cells by kind.
+   * - ECO-4
+     - With the released design description, the rtl, bench, gatesim and
+       mutants checks would judge the RTL of release 1.0.1, and rtl would
+       find the new registers unmatched.
+     - low
+     - The ECO level has a design description of its own, which names the
+       patched RTL and testbench.
+     - The rtl and bench items of the ECO level.
+   * - ECO-5
+     - One repair round on nets without parasitics left a hold miss of 11 ps
+       in an earlier run of the released flow (run r12).
+     - low
+     - Two repair rounds, the second on the sign-off's extraction of the
+       first.
+     - Hold at the fast corner in the ECO level's sign-off run.

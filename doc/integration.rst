@@ -31,7 +31,32 @@ on commit ffd434c), whose layout, sign-off figures and script results r23
 (release 1.0), r25 (the candidate for 1.0.1) and r31 (release 1.0.1)
 repeated. Release 1.0.1
 builds the same layout and changes the Liberty models' rpt_clk arc, the
-project's own checks and documents.
+project's own checks and documents. Release 1.1 adds one register by ECO on
+the routed database of release 1.0.1 (see Release 1.1). Its sign-off run has
+not been made, and no figure in these notes is of release 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 differs from release 1.0.1 in one register. THRESHOLD_MIN, at
+address 0x05, sets a minimum height of the detection threshold above the
+noise floor, so that a quiet channel does not report background steps or the
+side lobes of a strong echo as echoes. The rule is given in the
+specification, section Threshold, and the register in the interface
+specification, section Registers.
+
+The release is made by ECO on the final routed database of release 1.0.1,
+and no cell of that database moves. The port list, pins, pad order and
+outline are unchanged, so the package, bond diagram and board connections of
+release 1.0.1 serve release 1.1 as they are, and the hand-off views keep
+their names. The new flops are scan flops stitched into the existing eight
+chains, which stay balanced within one flop.
+
+THRESHOLD_MIN resets to zero, and with M = 0 the die detects echoes exactly
+as release 1.0 does, so software that does not write the register sees no
+change. Software tells the releases apart by writing a non-zero value to
+0x05 and reading it back. Release 1.1 returns the value written, and
+releases 1.0 and 1.0.1 return zero.
 
 Supplies
 --------
@@ -215,8 +240,8 @@ After rst_n rises the host brings the die up in this order:
    passed on and not decoded, and a frame that crosses the release can lose
    up to three leading bits (two in r21's ``+test=rst_n``).
 2. The taps (TAP 0 to 11, as ID reads 0xF50C), the walk table, SHOTS,
-   WINDOW and THRESHOLD. The taps and the walk table reset to zero, and
-   with zero taps no echo is found.
+   WINDOW, THRESHOLD and, on release 1.1, THRESHOLD_MIN. The taps and the
+   walk table reset to zero, and with zero taps no echo is found.
 3. Shots. In r21's RTL testbench the first strobe that opened a record came
    on the 11th adc_clk edge after rst_n rose. Earlier strobes are ignored.
 
@@ -426,7 +451,7 @@ For the board this means:
 Scan test
 ---------
 
-The die has 5,286 scan flops on eight chains, built by flow/scan.tcl
+Release 1.0.1 has 5,286 scan flops on eight chains, built by flow/scan.tcl
 (scan replacement) and flow/scan_stitch.tcl (stitching). The scheme is given
 in the specification, section Scan. Scan data enters on adc_ch0[7:0] and
 leaves on rpt_data[7:0] through a multiplexer on test_mode beside each pad.

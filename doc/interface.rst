@@ -305,6 +305,12 @@ Registers are 16 bits wide. Bits not listed read as zero and ignore writes.
      - RO
      - 0xF500 + TAPS
      - [15:8] 0xF5, [7:0] number of filter taps
+   * - 0x05
+     - THRESHOLD_MIN
+     - RW
+     - 0x0000
+     - [15:0] M, unsigned, minimum height of the detection threshold above the
+       noise floor, in units of 16 filter output LSBs (one amplitude LSB)
    * - 0x08
      - FRAME_CYCLES
      - RO
@@ -342,8 +348,13 @@ Registers are 16 bits wide. Bits not listed read as zero and ignore writes.
      - [7:0] signed walk correction in 1/64 bin; bits 15:8 read as the sign extension
 
 FRAME_CYCLES, DROPPED, EXTRA_PEAKS and FRAMES are cleared by the core reset
-and LATE_STROBES by the ADC reset. CONTROL, SHOTS, WINDOW, THRESHOLD, the taps
-and the walk table are cleared by rst_n alone.
+and LATE_STROBES by the ADC reset. CONTROL, SHOTS, WINDOW, THRESHOLD,
+THRESHOLD_MIN, the taps and the walk table are cleared by rst_n alone, and
+the core and ADC soft resets leave them as they are.
+
+THRESHOLD_MIN is added in release 1.1, and its reset value gives the
+threshold of release 1.0. Releases 1.0 and 1.0.1 map nothing at 0x05, so a
+read there returns zero and a write is ignored.
 
 Collisions on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,6 +374,9 @@ Collisions on one resource
      - SHOTS is read by each accumulator at the first shot of a frame, WINDOW
        and THRESHOLD at the start of each channel's detection; a change
        applies from the next such point
+   * - ring write to THRESHOLD_MIN during a frame
+     - the channel in detection keeps the M it took at its start, and the
+       next channel to start detection takes the new value
    * - two samples on one bank word in consecutive cycles or one cycle apart
      - the second add takes the first write's data by forwarding; the sum is
        exact

@@ -310,9 +310,37 @@ with one pass, no square and no root.
 Threshold
 ~~~~~~~~~
 
-The threshold is Th = F + floor(K x S / 16), with K the unsigned 4.4 value of
-register THRESHOLD. The laser must fire after bin T-1+W of the record; the
-integration notes state this.
+The threshold is
+
+.. math::
+
+   \mathit{Th} = F + \max\left( \left\lfloor \frac{K S}{16} \right\rfloor , \; 16 M \right)
+
+where K is the unsigned 4.4 value of register THRESHOLD and M the unsigned
+16-bit value of register THRESHOLD_MIN, counted in units of 16 filter output
+LSBs (one LSB of the record's amplitude). A bin is above the threshold when
+it exceeds both F + floor(K x S / 16) and F + 16 M, so detection makes two
+tests. The test 16 y > 16 F + K x S is that of release 1.0 and keeps its
+multiplier path. The test y > F + 16 M is made beside it, with F + 16 M registered as a 30-bit
+signed value when the threshold is loaded. F is 29-bit signed and 16 M is at
+most 1,048,560, so the sum cannot wrap.
+
+M keeps the threshold clear of the floor in a quiet channel. In a dark
+channel, whose accumulated codes are flat, S is zero or a few filter LSBs and
+the threshold lies on F. A background step of one filter LSB, or a side lobe
+of a strong echo in the filter output, would then be reported as an echo.
+Eight such peaks fill the channel's echo budget, and a real echo further in
+range is only counted in EXTRA_PEAKS. For example, at 256 shots (SHOTS 255)
+and 12 taps whose centre taps are 64, 127 and 64, a dark channel at code 8
+has S = 0, and an echo of three bins at code 255 peaks 16,124,160 above F
+with a side lobe of 1% at 161,242 above F. An M of 10,078 (0x275E) or more
+holds back the side lobe, and the echo is reported at any M.
+
+Releases 1.0 and 1.0.1 have no THRESHOLD_MIN and make the first test alone.
+Their threshold is that of M = 0 exactly, because K and S are never negative.
+
+The laser must fire after bin T-1+W of the record; the integration notes
+state this.
 
 Peak rule
 ~~~~~~~~~
@@ -511,22 +539,24 @@ Registers
 ---------
 
 The register file sits on the registers clock and is reset by rst_n alone.
-The map is in the interface specification. Status counters sit in the unit
-that raises their event, on that unit's clock, and are read through the
-register file.
+The map is in the interface specification. THRESHOLD_MIN is written and read
+on the same path as THRESHOLD, so it adds no clock-domain crossing. Status
+counters sit in the unit that raises their event, on that unit's clock, and
+are read through the register file.
 
 Scan
 ----
 
 In shift and capture only core_clk is defined, at 50 ns. The adc_clk and
 ring_clk roots are taken from the core_clk pad through an fwp_clock_mux
-selected by test_mode. All 5,286 flops are on eight balanced chains of 660
-or 661, with scan data in on adc_ch0[7:0] and out on rpt_data[7:0] while
-test_mode is high. Chain k starts at the capture register of adc_ch0[k], so
-that the scan data stays on the clock of its pad in functional mode, and ends
-at a core-domain flop. A lockup latch (sg13g2_dllrq_1) is placed wherever a
-chain passes between clock trees, and no chain segment ends on the first
-stage of a synchronizer.
+selected by test_mode. Every flop is on one of eight chains, balanced within
+one flop, with scan data in on adc_ch0[7:0] and out on rpt_data[7:0] while
+test_mode is high. Release 1.0.1 has 5,286 flops in chains of 660 or 661, and
+release 1.1 stitches its new scan flops into the same eight chains. Chain k
+starts at the capture register of adc_ch0[k], so that the scan data stays on
+the clock of its pad in functional mode, and ends at a core-domain flop. A
+lockup latch (sg13g2_dllrq_1) is placed wherever a chain passes between clock
+trees, and no chain segment ends on the first stage of a synchronizer.
 
 In test mode the report transmitter treats the bus as ready. The tester
 drives rpt_ready from 0 ns after the core_clk pad edge, while the report tree

@@ -15,6 +15,7 @@ styles = {
     "blockage": (0xff00ff, 0xff00ff, 1),
     "macro": (0x303030, 0x000000, 0),
     "core": (0xffffff, 0x000000, 1),
+    "new": (0xff2020, 0xff2020, 0),
 }
 layout = db.Layout()
 layout.dbu = 0.001
@@ -33,6 +34,15 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
+# with "zoom", the view is the marked cells' area and a fifth around it
+if len(sys.argv) > 4 and sys.argv[4] == "zoom":
+    area = db.Box()
+    for shape in top.shapes(indexes["new"]).each():
+        area += shape.box
+    if area.empty():
+        sys.exit("layout_draw: no marked cells to zoom to")
+    margin = max(area.width(), area.height()) // 5
+    view.zoom_box(area.enlarged(margin, margin).to_dtype(layout.dbu))
 iterator = view.begin_layers()
 while not iterator.at_end():
     props = iterator.current().dup()

@@ -1,5 +1,7 @@
 # Usage: ODB=design.odb SPEF=parasitics.spef CORNER=slow|fast openroad -exit -no_init scripts/port_skew.tcl
-# SKEW_LIMIT_PS replaces the limit of 300 ps.
+# SKEW_LIMIT_PS replaces the limit of 300 ps. SINKS names a list of cells,
+# one a line (an ECO's eco1_cells.txt), whose registers are reported against
+# the other registers on their clock nets.
 
 foreach name {PDK_ROOT ODB SPEF CORNER} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
@@ -233,6 +235,83 @@ foreach group $groups {
     $low $mean $high $off $verdict]
 }
 
+# new clock sinks against the registers that share their leaf nets
+set sink_rows {}
+if { [info exists ::env(SINKS)] && $::env(SINKS) != "" } {
+  if { ![file exists $::env(SINKS)] } {
+    puts "port_skew: missing $::env(SINKS)"
+    exit 1
+  }
+  set list [open $::env(SINKS)]
+  set names [lmap line [split [read $list] \n] { lindex [split [string trim $line] " "] 0 }]
+  close $list
+  set listed {}
+  foreach name $names {
+    if { $name != "" } {
+      dict set listed $name 1
+    }
+  }
+  set cells_of {}
+  foreach cell [get_cells *] {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if { [dict exists $listed $name] } {
+      dict set cells_of $name $cell
+    }
+  }
+  set sinks {}
+  foreach name [dict keys $listed] {
+    if { ![dict exists $cells_of $name] } {
+      puts "port_skew: no cell $name in the database"
+      exit 1
+    }
+    set clock_pin [clock_pin_of [dict get $cells_of $name]]
+    if { $clock_pin == "" } {
+      continue
+    }
+    set delay ""
+    foreach clock [all_clocks] {
+      set delay [insertion $clock_pin [get_name $clock]]
+      if { $delay != "" } {
+        break
+      }
+    }
+    if { $delay == "" } {
+      puts "port_skew: the new register $name has no propagated arrival"
+      exit 1
+    }
+    set neighbours {}
+    foreach other_pin [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==input"] {
+      if { [dict exists $listed [[sta::sta_to_db_inst [$other_pin instance]] getName]]
+           || ![get_property $other_pin is_register_clock] } {
+        continue
+      }
+      set other_delay [insertion $other_pin [get_name $clock]]
+      if { $other_delay != "" } {
+        lappend neighbours $other_delay
+      }
+    }
+    set offset 0.0
+    if { [llength $neighbours] > 0 } {
+      set offset [expr { $delay - [tcl::mathop::+ {*}$neighbours] / [llength $neighbours] }]
+    }
+    lappend sinks [list $name [get_name $clock] $delay $offset [llength $neighbours]]
+  }
+  if { [llength $sinks] == 0 } {
+    puts "port_skew: no register among the cells of $::env(SINKS)"
+    exit 1
+  }
+  foreach clock [lsort -unique [lmap sink $sinks { lindex $sink 1 }]] {
+    set members [lsearch -all -inline -index 1 $sinks $clock]
+    set delays [lmap sink $members { lindex $sink 2 }]
+    set worst [lindex [lsort -real -decreasing -command {apply {{a b} {
+      expr { abs([lindex $a 3]) < abs([lindex $b 3]) ? -1 : abs([lindex $a 3]) > abs([lindex $b 3]) }
+    }}} $members] 0]
+    lappend sink_rows [format "%-9s %4d %8.3f %8.3f %8.3f   %s" $clock [llength $members] \
+      [tcl::mathfunc::min {*}$delays] [expr { [tcl::mathop::+ {*}$delays] / [llength $delays] }] \
+      [tcl::mathfunc::max {*}$delays] [format "%+.3f %s" [lindex $worst 3] [lindex $worst 0]]]
+  }
+}
+
 puts ""
 puts "database    $odb"
 puts "parasitics  $spef"
@@ -242,6 +321,11 @@ puts [join $clock_rows "\n"]
 puts ""
 puts [format "group     clock   regs   min ns  mean ns   max ns  off clock mean (limit %.3f)" $limit]
 puts [join $rows "\n"]
+if { [llength $sink_rows] > 0 } {
+  puts ""
+  puts "new sinks  regs   min ns  mean ns   max ns   largest offset from the other registers on its clock net"
+  puts [join $sink_rows "\n"]
+}
 if { $failed } {
   puts "port_skew: $corner FAIL"
   exit 1

@@ -202,17 +202,20 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, flow through placement, its checks and the scan shift simulation (what `.ci/run` calls) |
+| `make ci` | the test command: the ECO level's bench, coverage and mutants, both levels' lock, design and early sign-off, the flow through placement, its checks and the scan shift simulation (what `.ci/run` calls) |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
 | `make cts`, `make grt`, `make route`, `make final` | the later stages; `final` writes the GDS with seal ring and fill |
 | `make eco` | timing repair on the routed database (`flow/eco.tcl`) in two rounds (variants `eco_1` and `eco`), each from the sign-off's extraction of the layout before it, with its own final report and GDS; the sign-off configuration judges the variant `eco` |
+| `make eco1-sources`, `make eco1-synth` | the patches in `eco/` applied to a copy of the RTL, testbench and model in `build/eco1/src` (with the model's cases written there), and that RTL through the release's synthesis (variant `eco1_synth`) |
+| `make eco1` | ECO 1 on the final database of `make eco`: the logic of `eco/threshold_min_logic.v` mapped by Yosys (`make eco1-logic`), added by `eco/eco1.tcl` (variant `eco1_patch`), then two timing repair rounds by `eco/repair.tcl` (variants `eco1_1` and `eco1`), each on the sign-off's extraction of the layout before it, and the GDS; `signoff/sopron_fwp_eco1.toml` judges the variant `eco1` |
 | `make check-flow` | fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make idle-ratio`, `make ir-maps` | idle over virus standard-cell power, and the static drop maps of VDD and VSS at both loads, on the latest database of the flow |
 | `make port-skew` | clock arrival at the port registers of the final layout, with the sign-off's slow and fast parasitics from `SIGNOFF_OUT` |
-| `make signoff` | builds HEAD to GDS in a fresh clone under `build/release/`, signs it off and runs the project's measurements there, with a pass or fail for each in the clone's `build/checks/summary.txt` |
+| `make signoff` | builds HEAD in a fresh clone under `build/release/` to both levels' GDS (release 1.0.1 and ECO 1 on it), signs off each and runs the project's measurements on each, with a pass or fail for each in the clone's `build/checks/summary.txt` |
 | `scripts/signal_layers DATABASE.odb` | counts signal and clock wires above Metal5 |
-| `make views`, `make pinout RUN_NAME=RUN` | the hand-off views in `build/views`, and `doc/pinout.rst` from the final database |
+| `make views`, `make pinout RUN_NAME=RUN` | the hand-off views of release 1.1 in `build/views`, and `doc/pinout.rst` from its final database |
+| `scripts/layout_picture DATABASE.odb PICTURE.png [PIXELS] [CELLS.txt [zoom]]` | the layout picture, with listed cells (an ECO's `eco1_cells.txt`) in red, and with `zoom` only their area |
 | `scripts/macro_slew DATABASE.odb SLOW.spef` | slew margin of every macro input pin at the slow corner |
 | `scripts/compare_paths -o DIR LABEL=ODB,PARASITICS ...` | setup of the reference's worst endpoints from several parasitic sources (global routes, a SPEF) |
 | `make proofs`, `make proofs-reaching` | the project's proofs that a mutant survivor changes no pin from reset (`formal/mutant_N/prove`), and each proof on a mutant that reaches a pin, which it must fail to prove |
@@ -224,7 +227,8 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog, one module per file |
+| `rtl/` | Verilog, one module per file (release 1.0.1) |
+| `eco/` | ECO 1 (release 1.1): the patches of the RTL, testbench and model, the added logic, the ECO and repair scripts, and the ECO level's design description |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | test inputs and expected records, written by the model |
@@ -233,6 +237,6 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 | `scripts/` | the project's own checks |
 | `formal/` | the proofs of the mutant survivors |
 | `tests/faults/` | bad inputs that the project's own checks must reject, planted by the sign-off's faults item |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of both levels (`sopron_fwp`, `sopron_fwp_eco1`) with their shared part (`sopron_fwp_die.toml`), locked limits and open items |
 | `doc/` | specification, interface specification, design review, integration notes, pinout, static drop maps |
 | `runs/` | table of runs and a record of each run that decided something |
