@@ -147,8 +147,7 @@ ECO1_CONFIG = signoff/sopron_fwp_eco1.toml
 ECO1_REPAIR = $(ORFS) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco1
 
 eco1: eco1-synth eco1-logic $(ECO_RESULTS)/6_final.gds
-	rm -rf $(ECO1_PATCH_RESULTS) $(ECO1_ROUND1_RESULTS) $(ECO1_FINAL_RESULTS) $(ECO1_INPUT)
-	mkdir -p $(ECO1_PATCH_RESULTS) $(ECO1_ROUND1_RESULTS) $(ECO1_FINAL_RESULTS)
+	rm -rf $(ECO1_PATCH_RESULTS) && mkdir -p $(ECO1_PATCH_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO1_PATCH_RESULTS)/6_0_routed.odb
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_PATCH_RESULTS)/6_0_routed.sdc
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_PATCH_RESULTS)/6_1_fill.sdc
@@ -157,6 +156,14 @@ eco1: eco1-synth eco1-logic $(ECO_RESULTS)/6_final.gds
 		ECO1_CHAINS_IN=$(WORK_HOME)/reports/ihp-sg13g2/sopron_fwp/base/3_scan_chains.rpt
 	test -s $(ECO1_PATCH_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT)_patch do-6_report
+	$(MAKE) eco1-repair
+
+# the two repair rounds and the GDS, from the patched database
+.PHONY: eco1-repair
+
+eco1-repair:
+	rm -rf $(ECO1_ROUND1_RESULTS) $(ECO1_FINAL_RESULTS) $(ECO1_INPUT)
+	mkdir -p $(ECO1_ROUND1_RESULTS) $(ECO1_FINAL_RESULTS)
 	$(MAKE) eco1-round ROUND_FROM=$(ECO1_PATCH_RESULTS) ROUND_RESULTS=$(ECO1_ROUND1_RESULTS) \
 		ROUND_VARIANT=$(ECO1_VARIANT)_patch ROUND_NAME=$(ECO1_VARIANT)_1 ROUND_HOLD=0.05 ROUND_INPUT=$(ECO1_INPUT)/1
 	$(MAKE) eco1-round ROUND_FROM=$(ECO1_ROUND1_RESULTS) ROUND_RESULTS=$(ECO1_FINAL_RESULTS) \
