@@ -358,14 +358,17 @@ Findings on ECO 1
 -----------------
 
 Release 1.1 adds register THRESHOLD_MIN by ECO 1 on the final routed
-database of release 1.0.1 (the specification, section Threshold). The ECO
-adds about 62 flops: 16 for THRESHOLD_MIN in the register file, 16 for M as
-taken at the start of each channel's detection and 30 for F + 16 M. With a
-30-bit adder and a 30-bit comparator it is estimated at 250 to 300 cells, and
-no cell of the 1.0.1 database moves. The ECO level named below is the sign-off
-level that judges release 1.1. Every row is covered by the sign-off run of
-release 1.1, which has not been made yet, so this table has no evidence
-column and none of its rows is shown to pass.
+database of release 1.0.1 (the specification, section Threshold). The plan
+estimated about 62 flops and 250 to 300 cells. As built in run r37 the ECO
+adds 67 scan flops: 16 for THRESHOLD_MIN, 16 for M as taken at the channel
+start, 26 for F + 16 M above its low four bits (which equal the noise
+floor's), 8 for the upper write data byte of the ring, which release 1.0.1
+left out because no register read it, and one that registers y > F + 16 M
+beside the old test. With the adder, the comparator, the enable
+multiplexers, fanout buffers and 22 hold delay cells the ECO added 625
+cells and moved none. The last column names the test or run that covers
+each finding. Runs r35 to r37 were made in the working checkout, and the
+release run of 1.1 from a fresh clone has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +389,8 @@ column and none of its rows is shown to pass.
      - M in units of 16 filter LSBs, tested as y > F + 16 M, which reaches
        1,048,560 above F. F + 16 M still fits 30 bits signed.
      - A bench trial of the ECO level at 256 shots with a full-scale echo,
-       whose side lobes are held back at a set M while the echo is reported.
+       whose side lobes are held back at a set M while the echo is reported
+       (case review in the shots256 run). Passed in r37.
    * - ECO-2
      - The ``[frozen]`` table was to list the removed fillers as the only
        exception to placement. Fillers and decaps are physical-only cells,
@@ -395,7 +399,8 @@ column and none of its rows is shown to pass.
      - medium
      - Placement kept with no exception. The goal on cells added bounds the
        new cells and the hold buffers.
-     - The frozen item of the ECO level's sign-off run.
+     - The frozen item of the ECO level's sign-off run. Passed in r37 with
+       no exception: 0 cells moved, removed or resized.
    * - ECO-3
      - The kit's flip-flops have no enable pin, so each new flop needs a
        multiplexer at its input, and the ECO comes to about 250 to 300 cells
@@ -403,7 +408,8 @@ column and none of its rows is shown to pass.
      - low
      - Estimate raised to 250 to 300 cells, and the goal on cells added set
        from the patched synthesis.
-     - The ECO log's count of cells by kind.
+     - The ECO log's count of cells by kind (record r35 to r37): 625 cells,
+       67 of them flops, and 40 multiplexers.
    * - ECO-4
      - With the released design description, the rtl, bench, gatesim and
        mutants checks would judge the RTL of release 1.0.1, and rtl would
@@ -411,11 +417,14 @@ column and none of its rows is shown to pass.
      - low
      - The ECO level has a design description of its own, which names the
        patched RTL and testbench.
-     - The rtl and bench items of the ECO level.
+     - The rtl and bench items of the ECO level. Passed in r37.
    * - ECO-5
      - One repair round on nets without parasitics left a hold miss of 11 ps
        in an earlier run of the released flow (run r12).
      - low
      - Two repair rounds, the second on the sign-off's extraction of the
        first.
-     - Hold at the fast corner in the ECO level's sign-off run.
+     - Hold at the fast corner in the ECO level's sign-off run: +0.080 ns
+       in r37. The second round's script read +0.053 ns from the
+       sign-off's extraction of the first round and repaired to its 0.08 ns
+       margin.

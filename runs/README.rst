@@ -393,6 +393,50 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r35
+     - 698571a, working checkout, sopron_fwp (make eco)
+     - as r31, sign-off SIGNOFF FAIL on faults alone (16 of 18; 18 of 18 after ee646ba)
+     - +0.150 / 0
+     - +0.923
+     - +0.025
+     - +6.010
+     - +0.080 (fast)
+     - 0 (global route of the base flow)
+     - 0 (router); kit deck: 0
+     - 699,591
+   * - r36
+     - 698571a, working checkout, sopron_fwp_eco1 (make eco1)
+     - ECO trials; first ECO level sign-off SIGNOFF FAIL on electrical (fanout 10 on ECO buffers)
+     - +0.150 (core_clk not read apart); worst setup +0.032
+     - not read
+     - not read
+     - not read
+     - +0.080 (fast)
+     - none reported
+     - 0 (router); kit deck: 0
+     - 709,686
+   * - r37
+     - ee646ba, working checkout, sopron_fwp_eco1 (make eco1)
+     - GDS, sign-off SIGNOFF OPEN (mutants and routing open)
+     - +0.150 / 0
+     - +0.916
+     - +0.031
+     - +5.992
+     - +0.080 (fast)
+     - none reported by the incremental global routes
+     - 0 (router); kit deck: 0
+     - 709,739
+   * - r38
+     - ee646ba, fresh clone
+     - .ci/run with an empty HOME, passed in 10 min 0 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -412,7 +456,9 @@ r13 to r16 in r13_after_release.rst, r17 in r17_release.rst, r18 in
 r18_correlation.rst, r19 in r19_release.rst, r20 in r20_port_eco.rst,
 r21 and r22 in r21_release.rst, r23 in r23_release.rst, r24 in
 r24_own_checks.rst, r25 and r27 in r25_release.rst, r26 in
-r26_mutant_proofs.rst, and r28 to r34 in r31_release.rst.
+r26_mutant_proofs.rst, r28 to r34 in r31_release.rst, and r35 to r38 in
+r35_eco1.rst. The clock columns of r35 and r37 are read from the sign-off's
+own timing of func at the slow corner by ``scripts/clock_slack``.
 
 Records: r01_first_placement.rst, r02_scan_chains.rst, r03_rtl_paths.rst,
 r04_trial_netlist.rst, r05_trial_route.rst, r08_first_full_pass.rst,
@@ -420,4 +466,4 @@ r09_eco.rst, r10_eco_trial.rst, r11_clock_tree.rst, r12_release.rst,
 r13_after_release.rst, r17_release.rst, r18_correlation.rst,
 r19_release.rst, r20_port_eco.rst, r21_release.rst, r23_release.rst,
 r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
-r31_release.rst.
+r31_release.rst, r35_eco1.rst.

@@ -6,52 +6,113 @@ captures four 8-bit ADC streams at 100 MS/s, sums 512-bin records over 4 to
 256 shots in ten 2-port SRAM macros, runs one shared matched filter over each
 finished frame at 140 MHz, finds up to eight echoes per channel, refines each
 to 1/64 bin and sends 64-bit echo records on a byte-wide valid/ready bus. A
-serial register ring on its own clock configures it.
+serial register ring on its own clock configures it. Release 1.1 adds one
+register, THRESHOLD_MIN, by ECO on the routed database of release 1.0.1; its
+layout is the sign-off level `sopron_fwp_eco1`.
 
 ## Release status
 
-Release 1.0.1 is commit 5b73669, judged by run r31: `make signoff` on that
-commit from a fresh clone into an empty build folder. Its sign-off ended in:
+Release 1.1 is not released. Its code is commit ee646ba, and runs r35 to
+r37 built and judged both levels in the working checkout
+(`runs/r35_eco1.rst`): r35 release 1.0.1 again with `make eco`, r37 ECO 1
+on it with `make eco1`. The release run, `make signoff` from a fresh clone
+of the closing commit, has not been made, so no figure below comes from a
+clean build of 1.1. The sign-off verdicts of r35 and r37:
 
-    SIGNOFF OPEN sopron_fwp (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
+    r35  SIGNOFF FAIL sopron_fwp (not signed off): 28 passed; failed: faults; open: mutants, routing; not applicable: frozen, rebuilt, levels
+    r37  SIGNOFF OPEN sopron_fwp_eco1 (not signed off): 29 passed; open: mutants, routing; not applicable: rebuilt, levels, record
 
-The die is not signed off. Every check that judges the design passed in
-r31: setup and hold in every mode and corner, clock slew and port skew,
-electrical limits, power and static drop at the virus window, DRC, LVS, the
-bench, gate-level simulation, equivalence, coverage, the faults item (18 of
-18 bad inputs caught) and the record of the closing run's figures. Every
-item of the release summary passed: lock, scan shift, four-state,
-utilization, signal layers, idle ratio, IR maps, port skew (DR-18), SRAM
-input slew, correlation and the hand-off views.
-
-r31 repeated r23 (release 1.0) and r25: the ECO logs, the 20 recorded
-figures, the eight surviving mutants, every script result, the layout
-picture and the four drop maps byte for byte. The build folders of r23 and
-r25 were not on this machine, so the GDS and database files were not
-compared with theirs in r31 (`runs/r31_release.rst`). `runs/signoff.csv`
-was not renewed, since no recorded figure moved.
+r35's faults item failed only because `scripts/write_views` read the modes
+from the file that commit 698571a had split, and passed 18 of 18 after the
+fix in ee646ba. Every other item of both levels passed, the ECO level's
+frozen item (no start cell moved, ports, pins, pin order and outline kept)
+and equivalence with the synthesis of the patched RTL among them. The
+project's scripts passed on the ECO level's database except the
+utilization script (see below).
 
 Open rows of `signoff/pending`, each with its figure:
 
-- mutants, a `tool:` row: 22 of 30 caught (73.3%, bar 85%), the control draw
-  20 of 20, in r31. The figure varies between runs of one commit: the
-  sign-off's bounded proof of mutant 4 finishes within its time limit in
-  some runs, and a caught mutant then replaces it (23 of 30), and in others
-  it does not (22 of 30, as in r23, r25 and r31). No check found a trace from reset in which a
-  pin differs. The project's own unbounded proofs (`make proofs`, record
-  r26) show that five survivors (3, 4, 6, 13 and 31) change no pin from
-  reset. Three stay undecided: 7 and 22 are proved only under an assumed
-  spacing of finished frames, and 8's comparison of the report sides timed
-  out even at 90 minutes (run r32). The row gives each survivor's place,
-  proof and invariants;
-- the routing item's `tool:` row: the check counts the 52 signal ports as
-  nets above Metal5 because their pins lie on the bond pads in TopMetal2.
-  `scripts/signal_layers` stands in: 0 of 39,901 routed nets have wire above
-  Metal5. Tried again with signoff 1.6d in r25 and r31, with the same result.
+- mutants, a `tool:` row at each level. `sopron_fwp`: 22 of 30 caught
+  (73.3%, bar 85%) in r31, the control draw 20 of 20; the figure varies
+  between runs of one commit with the sign-off's bounded proof of mutant 4
+  (23 of 30 in r35). No check found a trace from reset in which a pin
+  differs. The project's own unbounded proofs (`make proofs`, record r26)
+  show that five survivors (3, 4, 6, 13 and 31) change no pin from reset.
+  Three stay undecided: 7 and 22 are proved only under an assumed spacing
+  of finished frames, and 8's comparison of the report sides timed out even
+  at 90 minutes (run r32). `sopron_fwp_eco1`: 23 of 30 (76.7%), control
+  20 of 20, with the same seven survivors at the same places in the RTL and
+  none in the new logic. The one survivor that the new logic gave (control
+  mutant 100, M taken on every processing clock) is caught by a trial in the
+  shots4 run. The proofs in `formal/` were made on release 1.0.1's RTL and
+  not run again on the patched RTL;
+- the routing item's `tool:` row at each level: the check counts the 52
+  signal ports as nets above Metal5 because their pins lie on the bond pads
+  in TopMetal2. `scripts/signal_layers` stands in: no routed net has wire
+  above Metal5 on either level's final database (r31, r37). Tried again
+  with signoff 1.6d in r25, r31, r35 and r37, with the same result;
+- `utilization-eco1`: the utilization script reads 56.56% on the ECO
+  level's final database, over its 52% target. The target holds the scan
+  netlist at the floorplan, which the ECO level, made on a routed database,
+  does not have; release 1.0.1's final database reads 56.21% by the same
+  script, so the ECO adds 0.35 points.
+
+Release 1.0.1 is commit 5b73669, judged by run r31 (`make signoff` from a
+fresh clone): SIGNOFF OPEN with only the mutants and routing rows open
+(`runs/r31_release.rst`). r35 built its layout again, with the same layout
+picture and sign-off figures.
 
 The RTL is frozen at commit dd34ea2, and the floorplan is built to the
 frozen outline: a core of 1,719.36 x 1,719.90 um at 51.9% utilization of the
 scan netlist, in a die of 2,440 um square (die_area_um2 5,953,600).
+
+## Release notes, 1.1
+
+Release 1.1 adds register 0x05 THRESHOLD_MIN (the interface specification,
+section Registers). Detection then holds every bin to a least height of 16 M
+above the noise floor as well as to K x S / 16, so that in a quiet channel a
+one-LSB background step or a side lobe of a strong echo is no longer
+reported as an echo (the specification, section Threshold). The register
+resets to zero by rst_n alone, and M = 0 gives the threshold of release 1.0.
+Releases 1.0 and 1.0.1 read 0x05 as zero.
+
+The RTL, constraints and flow of release 1.0.1 are unchanged, so `make eco`
+still builds its database. The change is ECO 1 on that database
+(`make eco1`):
+
+- `eco/rtl.patch`, `eco/tb.patch` and `eco/model.patch` change the RTL,
+  the testbench and the reference model in a copy (`make eco1-sources`).
+  The patched testbench runs every 1.0.1 trial with M = 0, except that 0x05
+  left the list of unmapped addresses, and adds trials of a dark channel,
+  of design review ECO-1 at 256 shots, of M = 0xFFFF, of writes during a
+  frame and inside a channel's pre-trigger window, of read-back and of each
+  reset. It takes 16.6 ms of simulated time against 14.6 ms;
+- `eco/threshold_min_logic.v` is the added logic, which Yosys maps to the
+  kit's cells, and `eco/eco1.tcl` adds it to the routed database: 67 scan
+  flops and their logic in free sites beside the register file, ring and
+  detection, no start cell moved, clock, reset and scan enable from the
+  nearest nets of their neighbours with a load to spare, the chains kept
+  within one register (669 or 670), and only the changed nets routed again;
+- `eco/repair.tcl` repairs setup by sizing the new cells and hold by delay
+  cells in two rounds, each on the sign-off's extraction of the layout
+  before it (22 hold delay cells in r37);
+- `signoff/sopron_fwp_eco1.toml` judges the ECO level with the same limits,
+  a `[frozen]` table and goals on cells added and moved;
+- `make views` writes the hand-off views of release 1.1, and `make signoff`
+  builds and judges both levels.
+
+Release 1.1 keeps the known limits of 1.0.1 below, and adds these:
+
+- no release run from a fresh clone has judged it yet (runs r35 to r37 used
+  the working checkout);
+- the project's proofs of the mutant survivors were made on 1.0.1's RTL and
+  were not run again on the patched RTL;
+- the ECO's chains take each new flop at the link that adds the least wire
+  within the chain's quota, so some scan links run across the core, and the
+  hold delay cells on them lie away from the changed area;
+- the ECO's timing repair may size only the new cells, so the margins of
+  the release's own paths are those of 1.0.1 (setup +0.025 ns on the report
+  bus).
 
 ## Release notes, 1.0.1
 
@@ -109,37 +170,49 @@ views and the layout:
 
 ## Routed layout
 
-![Routed layout](runs/r25_route.png)
+![Routed layout](runs/r37_route.png)
 
-Routed layout of run r31, `make signoff` on commit 5b73669, byte for byte
-the picture of r25 (commit 70cb424) (standard and
-filler cells blue, scan flops dark blue, macros dark grey, pads and bond
-pads around the core, grid straps on Metal5, TopMetal1 and TopMetal2).
+Routed layout of release 1.1 in run r37, `make eco1` with the code of commit
+ee646ba, the cells of ECO 1 in red (standard and filler cells blue, scan
+flops dark blue, macros dark grey, pads and bond pads around the core, grid
+straps on Metal5, TopMetal1 and TopMetal2). `runs/r37_eco1_area.png` shows
+the changed area north of the centre, with the register file and ring cells
+west of the detection cells. Release 1.0.1's picture, `runs/r25_route.png`,
+was drawn again byte for byte from r35's database.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+The ECO level `sopron_fwp_eco1` (release 1.1) from run r37, beside release
+1.0.1 from runs r35 and r31. Neither column is from a release run of 1.1.
+
+| Target | Limit | Release 1.1 (r37) | Release 1.0.1 (r35, r31) |
 |---|---|---|---|
-| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | r31 (bench) |
-| Setup, every mode and corner, extracted | no negative slack | +0.025 ns (func, slow, rpt_data[3]) | r31 |
-| Hold, every mode and corner, extracted | no negative slack | +0.080 ns (every mode, fast) | r31 |
-| Clock slew at register pins, typical | 150 ps | 84.9 ps (r19: 162.5 ps) | r31 |
-| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 258 ps at the slow corner (report and rpt_ready; r19: 383 ps), 107 ps at the fast corner, by the own script against the mean of all 723 adc_clk registers | r31 |
-| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.46 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off over the bench's virus window | r31 |
-| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script, virus window, a second analysis at 1.25 times the power) | r31 |
-| Power at the virus window | recorded | 94.4 mW (sign-off, typical corner): 63.5 mW standard cells, 10.8 mW SRAM (Liberty), 20.1 mW pads | r31 |
-| Instances | about 31,000 | 31,772 standard cells in the scan netlist, 10 macros, 72 pads | r08 |
-| Utilization | 52% at RTL freeze | 51.9% (scan netlist, outline rounded to whole sites and rows) | r31 |
-| DRC (kit deck) | no marker | 0 markers in 863 rules and density | r31 |
-| LVS | pass | pass (128,518 instances, 40,277 nets, 56 ports) | r31 |
-| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns at the slow corner (`scripts/macro_slew`) | r31 |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); the sign-off item counts the ports' bond pad pins, see below | r31 |
-| Testbench | all runs pass | 12 of 12 on the RTL; on the synthesized and the final netlist from three random starts and all ones (gatesim) | r31 |
-| Mutants | 85% of 30 and 70% of 20 caught | 22 of 30 (73.3%) and 20 of 20; of the eight survivors, five proved by the project to change no pin from reset (r26) | r31 |
-| Coverage | 90% lines and branches | lines 100%, branches 97.8% | r31 |
-| Scan | eight balanced chains | 8 chains of 660 or 661 flops shift in simulation on the final database | r31 |
-| Four-state | no control output unknown after reset | pass on the final netlist | r31 |
-| Idle standard-cell power | at most 15% of the virus | 9.1% (own script, final SPEF, typical corner) | r31 |
+| Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | 1,994 cycles |
+| Setup, every mode and corner, extracted | no negative slack | +0.031 ns (func, slow, rpt_data) | +0.025 ns (func, slow, rpt_data[3]) |
+| Setup of core_clk paths (func, slow) | no negative slack | +0.150 ns | +0.150 ns |
+| Hold, every mode and corner, extracted | no negative slack | +0.080 ns (every mode, fast) | +0.080 ns (every mode, fast) |
+| Worst paths through the new logic | no negative slack | setup +0.479 ns into read_hold[11] (slow), hold +0.101 ns into threshold_height[12] (fast) | - |
+| Clock slew at register pins, typical | 150 ps | 84.9 ps | 84.9 ps (r31) |
+| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 263 ps at the slow corner (report and rpt_ready), 107 ps at the fast corner (own script) | 258 ps and 107 ps (r31) |
+| The ECO's 67 new clock sinks | reported | insertion 1.59 to 2.59 ns at the slow corner, at most 11 ps from the other registers on their leaf nets (own script) | - |
+| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.47 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off | VDD 4.46 mV, VSS 4.84 mV (r31) |
+| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script) | VDD 5.66 mV, VSS 6.14 mV (r31) |
+| Power at the virus window | recorded | 94.8 mW (sign-off, typical corner) | 94.4 mW (r35) |
+| Cells added by the ECO | at most 700, twice the 350 that the patched RTL adds in synthesis | 625 (sign-off); 67 scan flops, 22 hold delay cells, 36 fanout buffers | - |
+| Start cells moved | none | 0 moved, 0 removed, 0 resized | - |
+| Nets routed again | recorded | 1,165 (sign-off) | - |
+| Instances | about 31,000 | 31,772 standard cells in the scan netlist of 1.0.1 and 625 added, 10 macros, 72 pads | 31,772 (r08) |
+| Utilization | 52% at RTL freeze | 56.56% on the final database, against 56.21% for 1.0.1's final database (own script; open row) | 51.9% of the scan netlist (r31) |
+| DRC (kit deck) | no marker | 0 markers in 863 rules and density | 0 markers (r35) |
+| LVS | pass | pass (128,537 instances, 40,902 nets, 56 ports) | pass (r35) |
+| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns (`scripts/macro_slew`) | pass; +0.258 ns (r31) |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); open `tool:` row | the same (r31) |
+| Testbench | all runs pass | 12 of 12 on the patched RTL; gatesim pass on the synthesized and the final netlist from three random starts and all ones | 12 of 12; gatesim pass (r35) |
+| Mutants | 85% of 30 and 70% of 20 caught | 23 of 30 (76.7%) and 20 of 20 | 23 of 30 and 20 of 20 (r35) |
+| Coverage | 90% lines and branches | lines 100%, branches 97.8% | lines 100%, branches 97.8% (r31) |
+| Scan | eight balanced chains | 8 chains of 669 or 670 flops shift in simulation on the final database | 660 or 661 (r31) |
+| Four-state | no control output unknown after reset | pass on the final netlist | pass (r31) |
+| Idle standard-cell power | at most 15% of the virus | 9.2% (own script, final SPEF, typical corner) | 9.1% (r31) |
 
 The flow's estimates follow the sign-off's extraction. On r25's base layout
 global routing's estimate of the sign-off's 100 worst endpoints lies 0.085
@@ -150,7 +223,8 @@ repair (+0.150 ns), and the ECO rounds added port clock buffers and 49 hold
 buffers. The flow's own final report still reads about 0.26 ns optimistic,
 since it times the slow corner with the typical extraction.
 
-The records are `runs/r31_release.rst` (the release run of 1.0.1, with the
+The records are `runs/r35_eco1.rst` (ECO 1: r35 to r38),
+`runs/r31_release.rst` (the release run of 1.0.1, with the
 probes r28 to r30 and r32 to r34), `runs/r25_release.rst` (the run of the
 1.0.1 candidate, with r27),
 `runs/r26_mutant_proofs.rst` (the proofs of the mutant survivors),
@@ -170,13 +244,16 @@ in for the item, which stays open with a `tool:` reason.
 
 ## Hand-off
 
-`make views` writes what chip integration receives into `build/views`, from
-the final database and the sign-off's extraction, and reads each view back
-with the tool that uses it. `make signoff` runs it; r31's views passed.
+`make views` writes what chip integration receives for release 1.1 into
+`build/views`, from the ECO level's final database and the sign-off's
+extraction of it, and reads each view back with the tool that uses it.
+`make signoff` runs it for both levels. The views of r37 passed, with every
+clock-to-output arc of the models within 0.40%, 0.48% and 0.56% at the slow, typical and fast corner of the layout's own
+timing.
 
 | View | Where | Read back by |
 |---|---|---|
-| GDS with seal ring and fill | `build/flow/results/ihp-sg13g2/sopron_fwp/eco/6_final.gds` (`make eco`) | the sign-off's DRC and LVS |
+| GDS with seal ring and fill | `build/flow/results/ihp-sg13g2/sopron_fwp/eco1/6_final.gds` (`make eco1`; release 1.0.1's is `eco/6_final.gds`) | the sign-off's DRC and LVS |
 | LEF abstract, pins on the bond pads | `lef/sopron_fwp.lef` | OpenROAD with the kit's technology LEF |
 | Liberty models, slow, typical and fast, each from its own session | `lib/sopron_fwp_CORNER.lib` | OpenROAD, as a black box timed at the board load; each clock-to-output arc within 1% of the layout's own timing with the sign-off's libraries and parasitics |
 | Verilog netlist, with and without supply pins | `verilog/sopron_fwp.v`, `verilog/sopron_fwp_pg.v` | OpenROAD, linked against the LEFs |
