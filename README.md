@@ -27,8 +27,9 @@ from the file that commit 698571a had split, and passed 18 of 18 after the
 fix in ee646ba. Every other item of both levels passed, the ECO level's
 frozen item (no start cell moved, ports, pins, pin order and outline kept)
 and equivalence with the synthesis of the patched RTL among them. The
-project's scripts passed on the ECO level's database except the
-utilization script (see below).
+project's scripts were run on the ECO level's database alone (r37), and
+passed except the utilization script (see below); on release 1.0.1's they
+last ran in r31.
 
 Open rows of `signoff/pending`, each with its figure:
 
@@ -293,6 +294,7 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 | `scripts/signal_layers DATABASE.odb` | counts signal and clock wires above Metal5 |
 | `make views`, `make pinout RUN_NAME=RUN` | the hand-off views of release 1.1 in `build/views`, and `doc/pinout.rst` from its final database |
 | `scripts/layout_picture DATABASE.odb PICTURE.png [PIXELS] [CELLS.txt [zoom]]` | the layout picture, with listed cells (an ECO's `eco1_cells.txt`) in red, and with `zoom` only their area |
+| `scripts/clock_slack SIGNOFF_OUT [MODE CORNER]` | worst and total negative setup slack of each clock, read from the sign-off's own timing table (func, slow by default), for the table of runs |
 | `scripts/macro_slew DATABASE.odb SLOW.spef` | slew margin of every macro input pin at the slow corner |
 | `scripts/compare_paths -o DIR LABEL=ODB,PARASITICS ...` | setup of the reference's worst endpoints from several parasitic sources (global routes, a SPEF) |
 | `make proofs`, `make proofs-reaching` | the project's proofs that a mutant survivor changes no pin from reset (`formal/mutant_N/prove`), and each proof on a mutant that reaches a pin, which it must fail to prove |
