@@ -367,8 +367,9 @@ left out because no register read it, and one that registers y > F + 16 M
 beside the old test. With the adder, the comparator, the enable
 multiplexers, fanout buffers and 22 hold delay cells the ECO added 625
 cells and moved none. The last column names the test or run that covers
-each finding. Runs r35 to r37 were made in the working checkout, and the
-release run of 1.1 from a fresh clone has not been made.
+each finding. Runs r35 to r37 were made in the working checkout, and run
+r39, the release run of 1.1 (``make signoff`` on commit 499c94e from a fresh
+clone), built the same ECO database and gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +391,7 @@ release run of 1.1 from a fresh clone has not been made.
        1,048,560 above F. F + 16 M still fits 30 bits signed.
      - A bench trial of the ECO level at 256 shots with a full-scale echo,
        whose side lobes are held back at a set M while the echo is reported
-       (case review in the shots256 run). Passed in r37.
+       (case review in the shots256 run). Passed in r37 and r39.
    * - ECO-2
      - The ``[frozen]`` table was to list the removed fillers as the only
        exception to placement. Fillers and decaps are physical-only cells,
@@ -399,8 +400,8 @@ release run of 1.1 from a fresh clone has not been made.
      - medium
      - Placement kept with no exception. The goal on cells added bounds the
        new cells and the hold buffers.
-     - The frozen item of the ECO level's sign-off run. Passed in r37 with
-       no exception: 0 cells moved, removed or resized.
+     - The frozen item of the ECO level's sign-off run. Passed in r37 and
+       r39 with no exception: 0 cells moved, removed or resized.
    * - ECO-3
      - The kit's flip-flops have no enable pin, so each new flop needs a
        multiplexer at its input, and the ECO comes to about 250 to 300 cells
@@ -408,8 +409,9 @@ release run of 1.1 from a fresh clone has not been made.
      - low
      - Estimate raised to 250 to 300 cells, and the goal on cells added set
        from the patched synthesis.
-     - The ECO log's count of cells by kind (record r35 to r37): 625 cells,
-       67 of them flops, and 40 multiplexers.
+     - The ECO log's count of cells by kind (record r35 to r37; r39's
+       cell list is byte for byte r37's): 625 cells, 67 of them flops, and
+       40 multiplexers.
    * - ECO-4
      - With the released design description, the rtl, bench, gatesim and
        mutants checks would judge the RTL of release 1.0.1, and rtl would
@@ -417,7 +419,7 @@ release run of 1.1 from a fresh clone has not been made.
      - low
      - The ECO level has a design description of its own, which names the
        patched RTL and testbench.
-     - The rtl and bench items of the ECO level. Passed in r37.
+     - The rtl and bench items of the ECO level. Passed in r37 and r39.
    * - ECO-5
      - One repair round on nets without parasitics left a hold miss of 11 ps
        in an earlier run of the released flow (run r12).
@@ -425,6 +427,6 @@ release run of 1.1 from a fresh clone has not been made.
      - Two repair rounds, the second on the sign-off's extraction of the
        first.
      - Hold at the fast corner in the ECO level's sign-off run: +0.080 ns
-       in r37. The second round's script read +0.053 ns from the
+       in r37 and r39. The second round's script read +0.053 ns from the
        sign-off's extraction of the first round and repaired to its 0.08 ns
        margin.

@@ -33,9 +33,10 @@ repeated. Release 1.0.1
 builds the same layout and changes the Liberty models' rpt_clk arc, the
 project's own checks and documents. Release 1.1 adds one register by ECO on
 the routed database of release 1.0.1 (see Release 1.1). It was built and
-signed off in run r37 in the working checkout, and its release run from a
-fresh clone has not been made. The figures in these notes are of release
-1.0.1 unless they name r37.
+signed off in run r37 in the working checkout and in run r39, its release
+run (``make signoff`` on commit 499c94e from a fresh clone), with the same
+figures. The figures in these notes are of release 1.0.1 unless they name
+r37 or r39.
 
 Release 1.1
 -----------
@@ -52,8 +53,8 @@ and no cell of that database moves. The port list, pins, pad order and
 outline are unchanged, so the package, bond diagram and board connections of
 release 1.0.1 serve release 1.1 as they are, and the hand-off views keep
 their names. The new flops are scan flops stitched into the existing eight
-chains, which stay balanced within one flop (669 or 670 registers in r37).
-In r37 the ECO added 625 cells, among them 67 scan flops and 22 hold delay
+chains, which stay balanced within one flop (669 or 670 registers in r37 and r39).
+In r37 and r39 the ECO added 625 cells, among them 67 scan flops and 22 hold delay
 cells, and the static drop, idle power and port register skew stayed within
 0.01 mV, 0.1 points and 5 ps of release 1.0.1's.
 

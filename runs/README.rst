@@ -437,6 +437,50 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r39
+     - 499c94e, fresh clone (make signoff), release 1.1, sopron_fwp
+     - as r31, sign-off SIGNOFF OPEN (mutants and routing open)
+     - +0.150 / 0
+     - +0.923
+     - +0.025
+     - +6.010
+     - +0.080 (fast)
+     - 0 (global route of the base flow)
+     - 0 (router); kit deck: 0
+     - 699,591
+   * - r39
+     - 499c94e, fresh clone (make signoff), release 1.1, sopron_fwp_eco1
+     - as r37, sign-off SIGNOFF OPEN (mutants and routing open)
+     - +0.150 / 0
+     - +0.916
+     - +0.031
+     - +5.992
+     - +0.080 (fast)
+     - none reported by the incremental global routes
+     - 0 (router); kit deck: 0
+     - 709,739
+   * - r40
+     - r37's and r39's ECO GDS
+     - stricter antenna deck: 0 markers on each
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r41
+     - 499c94e with eco/rtl.patch, clone
+     - formal/run on the patched RTL: 13 and 4 proved, 3, 6, 22 and 31 undecided, 7 and 8 as on 1.0.1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -456,8 +500,9 @@ r13 to r16 in r13_after_release.rst, r17 in r17_release.rst, r18 in
 r18_correlation.rst, r19 in r19_release.rst, r20 in r20_port_eco.rst,
 r21 and r22 in r21_release.rst, r23 in r23_release.rst, r24 in
 r24_own_checks.rst, r25 and r27 in r25_release.rst, r26 in
-r26_mutant_proofs.rst, r28 to r34 in r31_release.rst, and r35 to r38 in
-r35_eco1.rst. The clock columns of r35 and r37 are read from the sign-off's
+r26_mutant_proofs.rst, r28 to r34 in r31_release.rst, r35 to r38 in
+r35_eco1.rst, and r39 to r41 in r39_release.rst. The clock columns of r35,
+r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.
 
 Records: r01_first_placement.rst, r02_scan_chains.rst, r03_rtl_paths.rst,
@@ -466,4 +511,4 @@ r09_eco.rst, r10_eco_trial.rst, r11_clock_tree.rst, r12_release.rst,
 r13_after_release.rst, r17_release.rst, r18_correlation.rst,
 r19_release.rst, r20_port_eco.rst, r21_release.rst, r23_release.rst,
 r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
-r31_release.rst, r35_eco1.rst.
+r31_release.rst, r35_eco1.rst, r39_release.rst.

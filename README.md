@@ -12,56 +12,63 @@ layout is the sign-off level `sopron_fwp_eco1`.
 
 ## Release status
 
-Release 1.1 is not released. Its code is commit ee646ba, and runs r35 to
-r37 built and judged both levels in the working checkout
-(`runs/r35_eco1.rst`): r35 release 1.0.1 again with `make eco`, r37 ECO 1
-on it with `make eco1`. The release run, `make signoff` from a fresh clone
-of the closing commit, has not been made, so no figure below comes from a
-clean build of 1.1. The sign-off verdicts of r35 and r37:
+Release 1.1 is commit 499c94e, whose code is that of ee646ba; the commits
+after it change only records and documents. Run r39,
+`make signoff` from a fresh clone of 499c94e into an empty build folder
+(`runs/r39_release.rst`), built release 1.0.1 with `make eco`, ECO 1 on it
+with `make eco1`, and judged both levels. Neither level is signed off; each
+ends in SIGNOFF OPEN with only listed rows open:
 
-    r35  SIGNOFF FAIL sopron_fwp (not signed off): 28 passed; failed: faults; open: mutants, routing; not applicable: frozen, rebuilt, levels
-    r37  SIGNOFF OPEN sopron_fwp_eco1 (not signed off): 29 passed; open: mutants, routing; not applicable: rebuilt, levels, record
+    sopron_fwp       SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
+    sopron_fwp_eco1  SIGNOFF OPEN (not signed off): 29 passed; open: mutants, routing; not applicable: lock, rebuilt, levels
 
-r35's faults item failed only because `scripts/write_views` read the modes
-from the file that commit 698571a had split, and passed 18 of 18 after the
-fix in ee646ba. Every other item of both levels passed, the ECO level's
-frozen item (no start cell moved, ports, pins, pin order and outline kept)
-and equivalence with the synthesis of the patched RTL among them. The
-project's scripts were run on the ECO level's database alone (r37), and
-passed except the utilization script (see below); on release 1.0.1's they
-last ran in r31.
+The ECO level's frozen item (no start cell moved, ports, pins, pin order and
+outline kept, no exception) and its equivalence with the synthesis of the
+patched RTL passed, as did its goals: 625 cells added (at most 700), none
+moved, 1,165 nets routed again. Setup is +0.031 ns at the ECO level and
++0.025 ns at the base, hold +0.080 ns at both. The base level repeated r31:
+the same DEF apart from the clone's folder in net names, the same layout
+picture and drop maps byte for byte, and the sign-off's figures. Of the 26
+items of the release summary, only `utilization-eco1` failed (the open row
+below). Runs r35 to r37 had built the same code in the working checkout
+(`runs/r35_eco1.rst`); r39's ECO database gives the same DEF and pictures.
 
 Open rows of `signoff/pending`, each with its figure:
 
 - mutants, a `tool:` row at each level. `sopron_fwp`: 22 of 30 caught
   (73.3%, bar 85%) in r31, the control draw 20 of 20; the figure varies
   between runs of one commit with the sign-off's bounded proof of mutant 4
-  (23 of 30 in r35). No check found a trace from reset in which a pin
+  (23 of 30 in r35 and r39). No check found a trace from reset in which a pin
   differs. The project's own unbounded proofs (`make proofs`, record r26)
   show that five survivors (3, 4, 6, 13 and 31) change no pin from reset.
   Three stay undecided: 7 and 22 are proved only under an assumed spacing
   of finished frames, and 8's comparison of the report sides timed out even
-  at 90 minutes (run r32). `sopron_fwp_eco1`: 23 of 30 (76.7%), control
-  20 of 20, with the same seven survivors at the same places in the RTL and
-  none in the new logic. The one survivor that the new logic gave (control
-  mutant 100, M taken on every processing clock) is caught by a trial in the
-  shots4 run. The proofs in `formal/` were made on release 1.0.1's RTL and
-  not run again on the patched RTL;
+  at 90 minutes (run r32). `sopron_fwp_eco1`: 23 of 30 (76.7%) in r39,
+  control 20 of 20, with the same seven survivors at the same places in the
+  RTL and none in the new logic. The one survivor that the new logic gave
+  (control mutant 100, M taken on every processing clock) is caught by a
+  trial in the shots4 run. The proofs in `formal/`, written for release
+  1.0.1's RTL, were run unchanged on the patched RTL in r41: only 13's
+  proof carries over (and 4's, which this draw proves equivalent); 3, 6, 22
+  and 31 (32 in this draw) end undecided, 6 and 31 on an assertion about a
+  register that ECO 1 adds, which their invariants do not cover, and 7 and
+  8 stay undecided as on 1.0.1's RTL;
 - the routing item's `tool:` row at each level: the check counts the 52
   signal ports as nets above Metal5 because their pins lie on the bond pads
   in TopMetal2. `scripts/signal_layers` stands in: no routed net has wire
-  above Metal5 on either level's final database (r31, r37). Tried again
-  with signoff 1.6d in r25, r31, r35 and r37, with the same result;
+  above Metal5 on either level's final database (r31, r37, r39). Tried
+  again with signoff 1.6d in r25, r31, r35, r37 and r39, with the same
+  result;
 - `utilization-eco1`: the utilization script reads 56.56% on the ECO
-  level's final database, over its 52% target. The target holds the scan
+  level's final database (r37, r39), over its 52% target. The target holds the scan
   netlist at the floorplan, which the ECO level, made on a routed database,
   does not have; release 1.0.1's final database reads 56.21% by the same
   script, so the ECO adds 0.35 points.
 
 Release 1.0.1 is commit 5b73669, judged by run r31 (`make signoff` from a
 fresh clone): SIGNOFF OPEN with only the mutants and routing rows open
-(`runs/r31_release.rst`). r35 built its layout again, with the same layout
-picture and sign-off figures.
+(`runs/r31_release.rst`). r35 and r39 built its layout again, with the same
+layout picture and sign-off figures.
 
 The RTL is frozen at commit dd34ea2, and the floorplan is built to the
 frozen outline: a core of 1,719.36 x 1,719.90 um at 51.9% utilization of the
@@ -96,7 +103,7 @@ still builds its database. The change is ECO 1 on that database
   within one register (669 or 670), and only the changed nets routed again;
 - `eco/repair.tcl` repairs setup by sizing the new cells and hold by delay
   cells in two rounds, each on the sign-off's extraction of the layout
-  before it (22 hold delay cells in r37);
+  before it (22 hold delay cells in r37 and r39);
 - `signoff/sopron_fwp_eco1.toml` judges the ECO level with the same limits,
   a `[frozen]` table and goals on cells added and moved;
 - `make views` writes the hand-off views of release 1.1, and `make signoff`
@@ -104,10 +111,9 @@ still builds its database. The change is ECO 1 on that database
 
 Release 1.1 keeps the known limits of 1.0.1 below, and adds these:
 
-- no release run from a fresh clone has judged it yet (runs r35 to r37 used
-  the working checkout);
-- the project's proofs of the mutant survivors were made on 1.0.1's RTL and
-  were not run again on the patched RTL;
+- the project's proofs of the mutant survivors were written for 1.0.1's
+  RTL; run unchanged on the patched RTL (r41) they leave 3, 6, 22 and 31
+  undecided, since their invariants do not name the registers of ECO 1;
 - the ECO's chains take each new flop at the link that adds the least wire
   within the chain's quota, so some scan links run across the core, and the
   hold delay cells on them lie away from the changed area;
@@ -173,47 +179,51 @@ views and the layout:
 
 ![Routed layout](runs/r37_route.png)
 
-Routed layout of release 1.1 in run r37, `make eco1` with the code of commit
-ee646ba, the cells of ECO 1 in red (standard and filler cells blue, scan
+Routed layout of release 1.1, drawn in run r37 (`make eco1` with the code
+of commit ee646ba) and byte for byte again from the release run r39's
+database, the cells of ECO 1 in red (standard and filler cells blue, scan
 flops dark blue, macros dark grey, pads and bond pads around the core, grid
 straps on Metal5, TopMetal1 and TopMetal2). `runs/r37_eco1_area.png` shows
 the changed area north of the centre, with the register file and ring cells
 west of the detection cells. Release 1.0.1's picture, `runs/r25_route.png`,
-was drawn again byte for byte from r35's database.
+was drawn again byte for byte from r35's and r39's databases.
 
 ## Targets and results
 
-The ECO level `sopron_fwp_eco1` (release 1.1) from run r37, beside release
-1.0.1 from runs r35 and r31. Neither column is from a release run of 1.1.
+Both levels from the release run r39 (`make signoff` on commit 499c94e,
+fresh clone): the ECO level `sopron_fwp_eco1` (release 1.1) beside
+`sopron_fwp` (release 1.0.1). Each figure equals the one that r37 gave for
+the ECO level, or r35 and r31 for the base, in the working checkout and the
+release run of 1.0.1.
 
-| Target | Limit | Release 1.1 (r37) | Release 1.0.1 (r35, r31) |
+| Target | Limit | Release 1.1 (r39) | Release 1.0.1 (r39) |
 |---|---|---|---|
 | Frame processing time (virus) | at most 2,200 core cycles | 1,994 cycles | 1,994 cycles |
 | Setup, every mode and corner, extracted | no negative slack | +0.031 ns (func, slow, rpt_data) | +0.025 ns (func, slow, rpt_data[3]) |
 | Setup of core_clk paths (func, slow) | no negative slack | +0.150 ns | +0.150 ns |
 | Hold, every mode and corner, extracted | no negative slack | +0.080 ns (every mode, fast) | +0.080 ns (every mode, fast) |
 | Worst paths through the new logic | no negative slack | setup +0.479 ns into read_hold[11] (slow), hold +0.101 ns into threshold_height[12] (fast) | - |
-| Clock slew at register pins, typical | 150 ps | 84.9 ps | 84.9 ps (r31) |
-| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 263 ps at the slow corner (report and rpt_ready), 107 ps at the fast corner (own script) | 258 ps and 107 ps (r31) |
-| The ECO's 67 new clock sinks | reported | insertion 1.59 to 2.59 ns at the slow corner, at most 11 ps from the other registers on their leaf nets (own script) | - |
-| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.47 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off | VDD 4.46 mV, VSS 4.84 mV (r31) |
-| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script) | VDD 5.66 mV, VSS 6.14 mV (r31) |
-| Power at the virus window | recorded | 94.8 mW (sign-off, typical corner) | 94.4 mW (r35) |
+| Clock slew at register pins, typical | 150 ps | 84.9 ps | 84.9 ps |
+| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 263 ps at the slow corner (report and rpt_ready), 107 ps at the fast corner (own script) | 258 ps and 107 ps |
+| The ECO's 67 new clock sinks | reported | insertion 1.59 to 2.59 ns at the slow corner, at most 11 ps (slow) and 9 ps (fast) from the other registers on their leaf nets (own script) | - |
+| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | VDD 4.47 mV (0.37%), VSS 4.84 mV (0.40%) by the sign-off | VDD 4.46 mV, VSS 4.84 mV |
+| Static IR drop at 1.25 times the virus power | 24 mV | VDD 5.66 mV, VSS 6.14 mV (own script) | VDD 5.66 mV, VSS 6.14 mV |
+| Power at the virus window | recorded | 94.8 mW (sign-off, typical corner) | 94.4 mW |
 | Cells added by the ECO | at most 700, twice the 350 that the patched RTL adds in synthesis | 625 (sign-off); 67 scan flops, 22 hold delay cells, 36 fanout buffers | - |
 | Start cells moved | none | 0 moved, 0 removed, 0 resized | - |
 | Nets routed again | recorded | 1,165 (sign-off) | - |
 | Instances | about 31,000 | 31,772 standard cells in the scan netlist of 1.0.1 and 625 added, 10 macros, 72 pads | 31,772 (r08) |
-| Utilization | 52% at RTL freeze | 56.56% on the final database, against 56.21% for 1.0.1's final database (own script; open row) | 51.9% of the scan netlist (r31) |
-| DRC (kit deck) | no marker | 0 markers in 863 rules and density | 0 markers (r35) |
-| LVS | pass | pass (128,537 instances, 40,902 nets, 56 ports) | pass (r35) |
-| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns (`scripts/macro_slew`) | pass; +0.258 ns (r31) |
-| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); open `tool:` row | the same (r31) |
-| Testbench | all runs pass | 12 of 12 on the patched RTL; gatesim pass on the synthesized and the final netlist from three random starts and all ones | 12 of 12; gatesim pass (r35) |
-| Mutants | 85% of 30 and 70% of 20 caught | 23 of 30 (76.7%) and 20 of 20 | 23 of 30 and 20 of 20 (r35) |
-| Coverage | 90% lines and branches | lines 100%, branches 97.8% | lines 100%, branches 97.8% (r31) |
-| Scan | eight balanced chains | 8 chains of 669 or 670 flops shift in simulation on the final database | 660 or 661 (r31) |
-| Four-state | no control output unknown after reset | pass on the final netlist | pass (r31) |
-| Idle standard-cell power | at most 15% of the virus | 9.2% (own script, final SPEF, typical corner) | 9.1% (r31) |
+| Utilization | 52% at RTL freeze | 56.56% on the final database, against 56.21% for 1.0.1's final database (own script; open row) | 51.9% of the scan netlist |
+| DRC (kit deck) | no marker | 0 markers in 863 rules and density | 0 markers |
+| LVS | pass | pass (128,537 instances, 40,902 nets, 56 ports) | pass (128,518 instances, 40,277 nets, 56 ports) |
+| Electrical (slew, capacitance, fanout) | Liberty limits | pass; worst SRAM input slew margin +0.258 ns (`scripts/macro_slew`) | pass; +0.258 ns |
+| Signal layers | Metal1 to Metal5 | no signal wire above Metal5 (own check); open `tool:` row | the same |
+| Testbench | all runs pass | 12 of 12 on the patched RTL; gatesim pass on the synthesized and the final netlist from three random starts and all ones | 12 of 12; gatesim pass |
+| Mutants | 85% of 30 and 70% of 20 caught | 23 of 30 (76.7%) and 20 of 20 | 23 of 30 and 20 of 20 |
+| Coverage | 90% lines and branches | lines 100%, branches 97.8% | lines 100%, branches 97.8% |
+| Scan | eight balanced chains | 8 chains of 669 or 670 flops shift in simulation on the final database | 660 or 661 |
+| Four-state | no control output unknown after reset | pass on the final netlist | pass |
+| Idle standard-cell power | at most 15% of the virus | 9.2% (own script, final SPEF, typical corner) | 9.1% |
 
 The flow's estimates follow the sign-off's extraction. On r25's base layout
 global routing's estimate of the sign-off's 100 worst endpoints lies 0.085
@@ -224,7 +234,9 @@ repair (+0.150 ns), and the ECO rounds added port clock buffers and 49 hold
 buffers. The flow's own final report still reads about 0.26 ns optimistic,
 since it times the slow corner with the typical extraction.
 
-The records are `runs/r35_eco1.rst` (ECO 1: r35 to r38),
+The records are `runs/r39_release.rst` (the release run of 1.1, with the
+stricter antenna deck on the ECO's GDS r40, the mutant proofs on the patched
+RTL r41), `runs/r35_eco1.rst` (ECO 1: r35 to r38),
 `runs/r31_release.rst` (the release run of 1.0.1, with the
 probes r28 to r30 and r32 to r34), `runs/r25_release.rst` (the run of the
 1.0.1 candidate, with r27),
@@ -248,9 +260,9 @@ in for the item, which stays open with a `tool:` reason.
 `make views` writes what chip integration receives for release 1.1 into
 `build/views`, from the ECO level's final database and the sign-off's
 extraction of it, and reads each view back with the tool that uses it.
-`make signoff` runs it for both levels. The views of r37 passed, with every
-clock-to-output arc of the models within 0.40%, 0.48% and 0.56% at the slow, typical and fast corner of the layout's own
-timing.
+`make signoff` runs it for both levels. The views of release 1.1 in r39
+passed, with every clock-to-output arc of the models within 0.401%, 0.479%
+and 0.558% at the slow, typical and fast corner of the layout's own timing.
 
 | View | Where | Read back by |
 |---|---|---|
