@@ -481,6 +481,17 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r42
+     - 324ac77, fresh clone
+     - .ci/run with an empty HOME, passed in 8 min 49 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -501,7 +512,7 @@ r18_correlation.rst, r19 in r19_release.rst, r20 in r20_port_eco.rst,
 r21 and r22 in r21_release.rst, r23 in r23_release.rst, r24 in
 r24_own_checks.rst, r25 and r27 in r25_release.rst, r26 in
 r26_mutant_proofs.rst, r28 to r34 in r31_release.rst, r35 to r38 in
-r35_eco1.rst, and r39 to r41 in r39_release.rst. The clock columns of r35,
+r35_eco1.rst, and r39 to r42 in r39_release.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.
 

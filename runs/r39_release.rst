@@ -7,7 +7,7 @@ It builds and judges both levels: release 1.0.1 (``make eco``, judged by
 ``signoff/sopron_fwp.toml``) and release 1.1, ECO 1 on that database
 (``make eco1``, judged by ``signoff/sopron_fwp_eco1.toml``). The code is
 that of ee646ba, on which r35 to r37 ran in the working checkout; commit
-499c94e changed only the README. r40 and r41 ran beside it.
+499c94e changed only the README. r40 and r41 ran beside it, and r42 after it.
 
 Times on this machine, 15 cores, the flow at 8 threads and each sign-off at
 4: base flow to the GDS after the second ECO round 61 min, base sign-off
@@ -293,3 +293,13 @@ ECO 1, so their invariants would have to name those registers; for 3 and 22
 the failing cases were not read, and the cause there is not known. The
 searches from reset that follow an undecided proof (6, 22 and 31) found no
 difference at a pin within their bounds.
+
+r42: CI
+-------
+
+``.ci/run`` on a fresh clone of 324ac77 (this record without r42) with an
+empty HOME and an empty build folder passed in 8 min 49 s: both levels'
+lock and design items, the ECO level's bench, coverage and mutants (23 of
+30, the listed row), the early sign-off of each level, the flow through
+global placement with its checks, the floorplan check and the scan shift
+simulation.

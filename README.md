@@ -236,7 +236,7 @@ since it times the slow corner with the typical extraction.
 
 The records are `runs/r39_release.rst` (the release run of 1.1, with the
 stricter antenna deck on the ECO's GDS r40, the mutant proofs on the patched
-RTL r41), `runs/r35_eco1.rst` (ECO 1: r35 to r38),
+RTL r41 and CI r42), `runs/r35_eco1.rst` (ECO 1: r35 to r38),
 `runs/r31_release.rst` (the release run of 1.0.1, with the
 probes r28 to r30 and r32 to r34), `runs/r25_release.rst` (the run of the
 1.0.1 candidate, with r27),
