@@ -292,7 +292,7 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the ECO level's bench, coverage and mutants, both levels' lock, design and early sign-off, the flow through placement, its checks and the scan shift simulation (what `.ci/run` calls) |
+| `make ci` | the test command: the ECO level's bench, coverage and mutants, both levels' lock, design and early sign-off, the flow through placement, its checks and the scan shift simulation (what `.ci/run` calls); release 1.0.1's bench, which is not edited, runs in the base level's sign-off of `make signoff` (r39: 17 of 17 bench items) |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
 | `make cts`, `make grt`, `make route`, `make final` | the later stages; `final` writes the GDS with seal ring and fill |
 | `make eco` | timing repair on the routed database (`flow/eco.tcl`) in two rounds (variants `eco_1` and `eco`), each from the sign-off's extraction of the layout before it, with its own final report and GDS; the sign-off configuration judges the variant `eco` |
