@@ -296,3 +296,4 @@ pinout:
 
 signoff:
 	scripts/release
+include speed160/rules.mk
