@@ -213,25 +213,27 @@ check-flow: place
 clean-flow:
 	rm -rf $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports $(WORK_HOME)/results
 
-# continuous integration: the ECO level's bench with mutants and coverage,
-# the base level's lock and design, the flow through placement, its checks
-# and the scan shift, and the early sign-off of each level
+# continuous integration: lock and design of the three levels, the 160 part's
+# bench with coverage, mutants and the gate wake trials, its flow through
+# placement with its checks and scan shift, and the early sign-off of each
+# level. The released levels are placed only by make signoff, so their
+# synthesized netlists stand in for the early sign-off.
 
 .PHONY: ci ci-function ci-early ci-eco1-early
 
 ci-function: eco1-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/ci/base
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run $(ECO1_CONFIG) --only lock,design --out build/ci/eco1
 
-ci-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out build/ci/early
+ci-early: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/1_2_yosys.v --out build/ci/early
 
-# the ECO level is placed only by the ECO, so its synthesized netlist stands in
 ci-eco1-early: eco1-synth
 	signoff run $(ECO1_CONFIG) --early $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO1_SYNTH_VARIANT)/1_2_yosys.v \
 		--out build/ci/eco1_early
 
-ci: ci-function check-flow check-floorplan ci-early ci-eco1-early scan-sim
+ci:
+	$(MAKE) -j 4 ci-function ci-early ci-eco1-early ci-speed160-function ci-speed160-layout
 
 # the project's own proofs of the mutant survivors, and each proof on a
 # mutant that reaches a pin, which it must fail to prove
@@ -294,6 +296,7 @@ pinout:
 # the measurements above, with a summary of every item in its build/checks
 .PHONY: signoff
 
+# LEVEL=160 builds and signs off the speed grade 160 part instead
 signoff:
-	scripts/release
+	$(if $(filter 160,$(LEVEL)),scripts/release160,scripts/release)
 include speed160/rules.mk

@@ -309,7 +309,8 @@ Clocks and board timing
      - Uncertainty, setup / hold
    * - core_clk
      - north, input
-     - 7.142 ns (140 MHz), 50 ns in scan test
+     - 7.142 ns (140 MHz), 6.25 ns (160 MHz) on Sopron-FWP-160, 50 ns in
+       scan test
      - 210 / 50 ps
    * - adc_clk
      - west, input

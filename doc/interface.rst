@@ -60,7 +60,8 @@ Pins
      - in
      - north
      - own
-     - core clock, 140 MHz; test clock at 20 MHz in scan modes
+     - core clock, 140 MHz (160 MHz on Sopron-FWP-160); test clock at 20 MHz
+       in scan modes
    * - rst_n
      - in
      - north

@@ -563,6 +563,120 @@ drives rpt_ready from 0 ns after the core_clk pad edge, while the report tree
 clocks the transmitter 2.8 ns later, and the hold delay this would need does
 not fit in the functional setup slack of the same input.
 
+Speed grade 160
+---------------
+
+Sopron-FWP-160 is the same die with core_clk at 160 MHz (6.25 ns). It has
+release 1.1's function and register map, the same adc_clk, rpt_clk and
+ring_clk, the three modes and eight scan chains, and the 72 pads in the same
+order and places on the same 2,440 um die, so it fits the package and board
+of the base part. Its RTL is release 1.1's with the retiming below, kept as a
+patch on release 1.1's sources (``speed160/rtl.patch``), and it is laid out
+afresh as the level ``sopron_fwp_160``.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base part
+     - 160 part
+   * - core_clk period
+     - 7.142 ns
+     - 6.25 ns
+   * - core_clk setup / hold uncertainty
+     - 210 / 50 ps
+     - 210 / 50 ps
+   * - crossing and rst_n bound, every mode
+     - 7.0 ns
+     - 6.0 ns
+   * - lead of the bank macros' clock pins
+     - 0.5 ns
+     - 0.6 ns
+   * - frame budget
+     - 2,200 cycles, 15.7 us
+     - 2,200 cycles, 13.75 us
+
+The bank macros' read path sets the lead. At the slow corner a macro's read
+data appears up to 5.57 ns after its clock, 5.85 ns with the 5% late derate,
+and the read register's setup (0.35 ns) and the uncertainty (0.21 ns) bring
+the path to 6.41 ns before any wire, 0.16 ns over the period. The clock pins
+of each bank macro are therefore clocked ahead of the mean arrival of the
+channel registers that drive and take its data, through a buffer of their
+own that the clock tree step taps from the net whose arrival best meets the
+target. The target lead is 0.6 ns. Release 1.1, built for a lead of 0.5 ns,
+measured 0.38 to 0.61 ns across its eight bank macros, so the target leaves
+the earliest macro above 0.45 ns. The writes into the macros lose the lead.
+Their logic is the accumulation add, which has about 1 ns of setup to spare at
+the macro's B_DIN after the retiming. The lead also adds to the hold margin
+of every macro input. ``scripts/macro_offset`` measures the lead of each bank
+macro on the final layout and fails outside 0.3 to 0.9 ns.
+
+Retiming
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Base part
+     - 160 part
+   * - accumulation add
+     - one cycle, operand and result multiplexed by half word
+     - one cycle, one adder under each half of the word with its operand
+       picked by one-hot selects registered in the read stage. A half on the
+       first shot of a frame has no select set and adds the sample to zero.
+   * - accumulation gate enable
+     - the busy flags of the four accumulators
+     - one register beside the gate on the free core clock, loaded with the
+       accumulators' next busy value
+   * - filter
+     - T + 3 stages, partial sums as whole numbers
+     - T + 5 stages, partial sums as a sum and a carry word added with two
+       rows of full adders a tap, and the two words of tap 0 added over two
+       cycles at the output
+   * - detection
+     - stages 1 to 5
+     - stages 1 to 5. The window tests of stage 1 are made from the input
+       bin a cycle early, the window size is decoded at the channel start,
+       K x S is formed over the two cycles between the window's end and the
+       threshold load, 16 F + K x S is registered at the threshold load, and
+       the adds and compares on it work in blocks of eight bits.
+   * - refinement
+     - seven stages, restoring divider
+     - eight stages, an entry stage for the differences and a divider that
+       does not restore, adding in blocks of eight bits with carry select
+
+The accumulation add keeps its single cycle from the read register or the
+forwarded word to the macro's B_DIN and the write register, as the base part
+has it. The accumulators' busy register equals the OR of their busy flags on
+every edge, because while the accumulation gate is shut the flags hold zero
+and their next value is zero too (a sample in a sample FIFO wakes the gate).
+No clock-gate enable is registered as a whole. The stages added in the filter
+and refinement lie inside the processing gate, whose enable holds the filter's
+busy flag until its last output and refinement's busy flag while any of its
+stages is valid.
+
+The sum and carry words of the filter are held at the output's width and
+never sign-extended, since only their total modulo 2^(24 + log2 T) is
+defined, and that total is the partial sum of the base part. A non-restoring
+step keeps a negative difference and adds the divisor in the next step, where
+the restoring divider would restore the remainder first. Each step's
+difference equals the restoring divider's trial, so the quotient bits and the
+offset are those of the base part. The partial remainder is 32 bits, its top
+bit the sign.
+
+Frame time
+~~~~~~~~~~
+
+The added filter and refinement stages lengthen a frame by three cycles. The
+worst frame of the testbench takes 1,996 cycles (12.5 us at 160 MHz), and the
+last-record trial of ``tb/gate_wake_tb.sv``, whose last echo is channel 3's
+bin 510, takes 2,067 cycles (12.9 us), both within the 2,200-cycle budget.
+Each record still leaves within the testbench's 64 cycles of its bin.
+
 Floorplan
 ---------
 

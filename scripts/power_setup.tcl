@@ -27,7 +27,12 @@ read_db $odb
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-read_sdc constraints/func.sdc
+# POWER_SDC names the constraints of another speed grade
+if { [info exists ::env(POWER_SDC)] && $::env(POWER_SDC) != "" } {
+  read_sdc $::env(POWER_SDC)
+} else {
+  read_sdc constraints/func.sdc
+}
 
 # parasitics: the SPEF named in SPEF or the flow's beside the database, else
 # extracted from the routing, else estimated from the placement
