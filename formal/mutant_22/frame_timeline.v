@@ -7,6 +7,7 @@ module frame_timeline (
   input wire [95:0]  taps,
   input wire [1:0]   window_sel,
   input wire [7:0]   threshold_k,
+  input wire [15:0]  threshold_min,
   input wire [511:0] walk_table,
   input wire         rfifo_full,
   input wire         rfifo_wr_wake
@@ -61,6 +62,7 @@ module frame_timeline (
     .taps           (taps),
     .window_sel     (window_sel),
     .threshold_k    (threshold_k),
+    .threshold_min  (threshold_min),
     .walk_table     (walk_table),
     .rfifo_full     (rfifo_full),
     .rfifo_wr_wake  (rfifo_wr_wake),

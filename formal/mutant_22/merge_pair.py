@@ -18,7 +18,7 @@ groups = [
     (r"u_detect\.stage1_data$", "15"),
     (r"u_detect\.(stage2_data|stage1_step)$", "16"),
     (r"u_detect\.stage3_data$", "17"),
-    (r"u_detect\.(stage4_data|stage4_above)$", "18"),
+    (r"u_detect\.(stage4_data|stage4_above|stage4_least)$", "18"),
     (r"u_detect\.(stage5_data|stage4_rise|stage4_level)$", "19"),
     (r"u_refine\.(first_divisor|first_remainder|first_info)$", "1"),
     (r"u_refine\.class_read$", "5"),

@@ -3,6 +3,7 @@ module detect_pair (
   input wire        rst_n,
   input wire [1:0]  window_sel,
   input wire [7:0]  threshold_k,
+  input wire [15:0] threshold_min,
   input wire        y_valid,
   input wire [8:0]  y_bin,
   input wire [1:0]  y_chan,
@@ -30,6 +31,9 @@ module detect_pair (
     .rst_n          (rst_n),
     .window_sel     (window_sel),
     .threshold_k    (threshold_k),
+`ifdef THRESHOLD_MIN
+    .threshold_min  (threshold_min),
+`endif
     .y_valid        (y_valid),
     .y_data         (y_original),
     .y_bin          (y_bin),
@@ -54,6 +58,9 @@ module detect_pair (
     .rst_n          (rst_n),
     .window_sel     (window_sel),
     .threshold_k    (threshold_k),
+`ifdef THRESHOLD_MIN
+    .threshold_min  (threshold_min),
+`endif
     .y_valid        (y_valid),
     .y_data         (y_mutant),
     .y_bin          (y_bin),
@@ -326,6 +333,22 @@ module detect_pair (
     1'b1
   };
 
+  // minimum height of release 1.1
+`ifdef THRESHOLD_MIN
+  function automatic least_range(input [29:0] value);
+    least_range = ($signed(value) >= -30'sd134217728) && ($signed(value) <= 30'sd135266287);
+  endfunction
+
+  wire [3:0] least_facts = {
+    u_mutant.threshold_height == u_original.threshold_height,
+    u_mutant.least_level == u_original.least_level - {1'b0, offset(shifted_noise)},
+    least_range(u_original.least_level) && least_range(u_mutant.least_level),
+    !u_original.stage4_valid || !u_original.stage4_above || (u_mutant.stage4_least == u_original.stage4_least)
+  };
+`else
+  wire [3:0] least_facts = 4'hf;
+`endif
+
   wire [7:0] count_facts = {
     u_mutant.peak_count == u_original.peak_count,
     u_mutant.echo_issue == u_original.echo_issue,
@@ -354,7 +377,7 @@ module detect_pair (
 
   // a group is proved in the cycle after every fact is assumed
   wire facts = &{output_facts, stream_facts, monitor_facts, data_facts, compare_facts, window_facts,
-                 search_facts, candidate_facts, count_facts, pipe_facts};
+                 search_facts, candidate_facts, count_facts, pipe_facts, least_facts};
 
   reg facts_before;
 
@@ -380,7 +403,8 @@ module detect_pair (
     (`GROUP == 6) ? {~18'd0, search_facts} :
     (`GROUP == 7) ? {~26'd0, candidate_facts} :
     (`GROUP == 8) ? {~24'd0, count_facts} :
-    {~20'd0, pipe_facts};
+    (`GROUP == 9) ? {~20'd0, pipe_facts} :
+    {~28'd0, least_facts};
 
   genvar bit_index;
   generate

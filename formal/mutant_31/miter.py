@@ -47,7 +47,7 @@ DETECT_FLUSH = {
     "stage2_data": 16, "stage2_bin": 2, "stage2_chan": 2,
     "stage3_data": 17, "stage3_bin": 3, "stage3_chan": 3,
     "stage4_data": 18, "stage4_bin": 4, "stage4_chan": 4,
-    "stage4_above": 18, "stage4_rise": 19, "stage4_level": 19, "stage5_data": 19,
+    "stage4_above": 18, "stage4_least": 18, "stage4_rise": 19, "stage4_level": 19, "stage5_data": 19,
     "finish_chan": 5,
 }
 

@@ -24,6 +24,9 @@ WRITABLE = [
 WRITABLE += [(f"8'h{0x20 + k:02x}", f"u_registers.g_tap[{k}].value", "wdata[7:0]") for k in range(12)]
 WRITABLE += [(f"8'h{0x40 + i:02x}", f"u_registers.g_walk[{i}].value", "wdata[7:0]") for i in range(64)]
 
+# THRESHOLD_MIN, from release 1.1 on
+MINIMUM = ("8'h05", "u_registers.minimum", "wdata")
+
 
 def ports(path):
     module = json.load(open(path))["modules"]
@@ -48,7 +51,8 @@ def main():
     inputs = [n for n, (d, _) in gold.items() if d == "input"]
     outputs = [n for n, (d, _) in gold.items() if d == "output" and "." not in n]
     states = [n for n, (d, _) in gold.items() if d == "output" and "." in n]
-    for _, name, _ in WRITABLE:
+    writable = WRITABLE + ([MINIMUM] if "threshold_min" in outputs else [])
+    for _, name, _ in writable:
         if name not in states:
             sys.exit(f"miter.py: {name} is not exposed")
     for name in DIFFERING:
@@ -108,7 +112,7 @@ def main():
     lines.append(f"  wire        held = gold_{write} & ~gold_{request};")
     lines.append(f"  wire [7:0]  addr = gold_{address};")
     lines.append(f"  wire [15:0] wdata = gold_{data};")
-    for address_value, name, value in WRITABLE:
+    for address_value, name, value in writable:
         lines.append(f"  always @* assert (!(held && addr == {address_value}) || gold_{number[name]} == ({value}));")
     lines.append("")
     lines.append("endmodule")

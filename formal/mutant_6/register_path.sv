@@ -20,6 +20,9 @@ module register_path (
   output wire [7:0]   shots_minus_one,
   output wire [1:0]   window_sel,
   output wire [7:0]   threshold_k,
+`ifdef THRESHOLD_MIN
+  output wire [15:0]  threshold_min,
+`endif
   output wire [95:0]  taps,
   output wire [7:0]   walk_value,
   output wire         core_clk,
@@ -110,6 +113,9 @@ module register_path (
     .shots_minus_one   (shots_minus_one),
     .window_sel        (window_sel),
     .threshold_k       (threshold_k),
+`ifdef THRESHOLD_MIN
+    .threshold_min     (threshold_min),
+`endif
     .taps              (taps),
     .walk_index        (walk_index),
     .walk_value        (walk_value),

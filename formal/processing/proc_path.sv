@@ -7,6 +7,7 @@ module proc_path (
   input  wire [95:0]  taps,
   input  wire [1:0]   window_sel,
   input  wire [7:0]   threshold_k,
+  input  wire [15:0]  threshold_min,
   input  wire [511:0] walk_table,
   input  wire         rfifo_full,
   input  wire         rfifo_wr_wake,
@@ -131,6 +132,9 @@ module proc_path (
     .rst_n          (pipe_rst_n),
     .window_sel     (window_sel),
     .threshold_k    (threshold_k),
+`ifdef THRESHOLD_MIN
+    .threshold_min  (threshold_min),
+`endif
     .y_valid        (y_valid_out),
     .y_data         (y_data),
     .y_bin          (y_bin),
