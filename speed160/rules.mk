@@ -10,15 +10,15 @@ SPEED160_CONFIG = signoff/sopron_fwp_160.toml
 speed160-trial: eco1-sources
 	$(SPEED160_ORFS) FLOW_VARIANT=speed160_trial VERILOG_FILES="$(ECO1_RTL)" cts
 
-# Release 1.1's sources with the retiming patch on top. The testbench, model
-# and cases are release 1.1's, unchanged. They are written beside the copy
-# and replace only the files whose content changed, so that the flow does not
-# run again on new dates alone.
-speed160-sources:
+# Release 1.1's RTL with the retiming patch on top. The testbench, model and
+# cases are release 1.1's (make eco1-sources), which the patched bench reads
+# from build/eco1/src. The RTL is written beside the copy and replaces only the
+# files whose content changed, so that the flow does not run again on new
+# dates alone.
+speed160-sources: eco1-sources
 	rm -rf $(SPEED160_SRC).new && mkdir -p $(SPEED160_SRC).new $(SPEED160_SRC)
-	cp -r rtl tb model tests $(SPEED160_SRC).new/
-	for patch in $(ECO1_PATCHES) speed160/rtl.patch; do patch -s -p1 -d $(SPEED160_SRC).new < $$patch || exit 1; done
-	cd $(SPEED160_SRC).new && python3 model/make_cases.py
+	cp -r rtl $(SPEED160_SRC).new/
+	for patch in eco/rtl.patch speed160/rtl.patch; do patch -s -p1 -d $(SPEED160_SRC).new < $$patch || exit 1; done
 	rsync -rc --delete $(SPEED160_SRC).new/ $(SPEED160_SRC)/
 	rm -rf $(SPEED160_SRC).new
 
