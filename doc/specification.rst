@@ -634,9 +634,9 @@ Retiming
        accumulators' next busy value
    * - filter
      - T + 3 stages, partial sums as whole numbers
-     - T + 5 stages, partial sums as a sum and a carry word added with two
-       rows of full adders a tap, and the two words of tap 0 added over two
-       cycles at the output
+     - T + 4 stages. Each tap adds its three Booth terms into the partial
+       sum, held as a sum and a carry word, with three rows of full adders,
+       and the two words of tap 0 are added over two cycles at the output.
    * - detection
      - stages 1 to 5
      - stages 1 to 5. The window tests of stage 1 are made from the input
@@ -671,7 +671,7 @@ bit the sign.
 Frame time
 ~~~~~~~~~~
 
-The added filter and refinement stages lengthen a frame by three cycles. The
+The added filter and refinement stages lengthen a frame by two cycles. The
 worst frame of the testbench takes 1,996 cycles (12.5 us at 160 MHz), and the
 last-record trial of ``tb/gate_wake_tb.sv``, whose last echo is channel 3's
 bin 510, takes 2,067 cycles (12.9 us), both within the 2,200-cycle budget.

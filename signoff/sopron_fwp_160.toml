@@ -39,6 +39,16 @@ command = "scripts/pinout_compare build/flow/results/ihp-sg13g2/sopron_fwp/speed
 says = "u_pad_rst_n is at 950.000 um along the north side"
 needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.odb"]
 
+[[fault]]
+name = "macro_lead_bound"
+patch = "tests/faults/macro_lead_bound.patch"
+command = "scripts/macro_offset build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.odb build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.spef speed160/func.sdc 300 900"
+says = "macro_offset: FAIL"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.odb",
+  "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.spef",
+]
+
 # The die, its pads, corners, macros and crossings are release 1.1's. Only
 # the modes' constraints differ, so the die's table is repeated here with
 # the constraints of the 160 part.
@@ -46,15 +56,15 @@ needs = ["build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.odb"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["speed160/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["speed160/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["speed160/capture.sdc"]
 
 # corners, with the pad ring's views
 
