@@ -34,6 +34,7 @@ module frame_timeline (
   wire [3:0]   read_delay;
   wire [10:0]  load_index;
   wire         bin_valid;
+  wire         partial_valid;
   wire         product_valid;
   wire         y_valid;
   wire [10:0]  y_index;
@@ -49,6 +50,7 @@ module frame_timeline (
   wire         frame_open;
   wire         search_done;
   wire         record_seen;
+  wire         entry_valid;
   wire [5:0]   valid_chain;
   wire         record_valid;
   wire [15:0]  cycle_count;
@@ -87,6 +89,7 @@ module frame_timeline (
     .read_delay     (read_delay),
     .load_index     (load_index),
     .bin_valid      (bin_valid),
+    .partial_valid  (partial_valid),
     .product_valid  (product_valid),
     .y_valid        (y_valid),
     .y_index        (y_index),
@@ -102,6 +105,7 @@ module frame_timeline (
     .frame_open     (frame_open),
     .search_done    (search_done),
     .record_seen    (record_seen),
+    .entry_valid    (entry_valid),
     .valid_chain    (valid_chain),
     .record_valid   (record_valid),
     .cycle_count    (cycle_count)
@@ -127,6 +131,7 @@ module frame_timeline (
     .read_delay     (read_delay),
     .load_index     (load_index),
     .bin_valid      (bin_valid),
+    .partial_valid  (partial_valid),
     .product_valid  (product_valid),
     .y_valid        (y_valid),
     .y_index        (y_index),
@@ -140,6 +145,7 @@ module frame_timeline (
     .echo_issue     (echo_issue),
     .frame_open     (frame_open),
     .search_done    (search_done),
+    .entry_valid    (entry_valid),
     .valid_chain    (valid_chain),
     .record_valid   (record_valid),
     .since_start    (since_start)

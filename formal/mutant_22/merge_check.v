@@ -46,6 +46,7 @@ module merge_check (
   wire [3:0]    gold_read_delay;
   wire [10:0]   gold_load_index;
   wire          gold_bin_valid;
+  wire          gold_partial_valid;
   wire          gold_product_valid;
   wire          gold_y_valid;
   wire [10:0]   gold_y_index;
@@ -59,10 +60,11 @@ module merge_check (
   wire          gold_echo_issue;
   wire          gold_frame_open;
   wire          gold_search_done;
+  wire          gold_entry_valid;
   wire [5:0]    gold_valid_chain;
   wire          gold_record_valid;
   wire         shared_differs;
-  wire [19:1]  mismatch;
+  wire [20:1]  mismatch;
   wire         mismatch_cycle;
   wire [11:0]  since_start;
 
@@ -112,6 +114,7 @@ module merge_check (
     .gold_read_delay    (gold_read_delay),
     .gold_load_index    (gold_load_index),
     .gold_bin_valid     (gold_bin_valid),
+    .gold_partial_valid (gold_partial_valid),
     .gold_product_valid (gold_product_valid),
     .gold_y_valid       (gold_y_valid),
     .gold_y_index       (gold_y_index),
@@ -125,6 +128,7 @@ module merge_check (
     .gold_echo_issue    (gold_echo_issue),
     .gold_frame_open    (gold_frame_open),
     .gold_search_done   (gold_search_done),
+    .gold_entry_valid   (gold_entry_valid),
     .gold_valid_chain   (gold_valid_chain),
     .gold_record_valid  (gold_record_valid),
     .shared_differs     (shared_differs),
@@ -147,6 +151,7 @@ module merge_check (
     .mismatch_17        (mismatch[17]),
     .mismatch_18        (mismatch[18]),
     .mismatch_19        (mismatch[19]),
+    .mismatch_20        (mismatch[20]),
     .mismatch_cycle     (mismatch_cycle)
   );
 
@@ -168,6 +173,7 @@ module merge_check (
     .read_delay     (gold_read_delay),
     .load_index     (gold_load_index),
     .bin_valid      (gold_bin_valid),
+    .partial_valid  (gold_partial_valid),
     .product_valid  (gold_product_valid),
     .y_valid        (gold_y_valid),
     .y_index        (gold_y_index),
@@ -181,6 +187,7 @@ module merge_check (
     .echo_issue     (gold_echo_issue),
     .frame_open     (gold_frame_open),
     .search_done    (gold_search_done),
+    .entry_valid    (gold_entry_valid),
     .valid_chain    (gold_valid_chain),
     .record_valid   (gold_record_valid),
     .since_start    (since_start)
@@ -209,7 +216,7 @@ module merge_check (
   // the other registers agree from a fixed cycle of each frame until an edge that the original skips
   genvar cycle;
   generate
-    for (cycle = 1; cycle < 20; cycle = cycle + 1) begin : g_group
+    for (cycle = 1; cycle <= 20; cycle = cycle + 1) begin : g_group
       always @*
         if (!lag && (since_start == 12'd0 || since_start >= cycle))
           assert (!mismatch[cycle]);

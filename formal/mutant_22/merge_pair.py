@@ -10,42 +10,56 @@ import sys
 
 gold_file, gate_file, target = sys.argv[1], sys.argv[2], sys.argv[3]
 
-# group of each register that may differ, by the cycle of a frame from which
-# the two copies agree on it
-groups = [
-    (r"u_filter\.g_tap\[\d+\]\.(tap_bin|tap_triple)$", "1"),
-    (r"u_filter\.g_tap\[\d+\]\.(pair_sum|high_term)$", "2"),
-    (r"u_detect\.stage1_data$", "15"),
-    (r"u_detect\.(stage2_data|stage1_step)$", "16"),
-    (r"u_detect\.stage3_data$", "17"),
-    (r"u_detect\.(stage4_data|stage4_above|stage4_least)$", "18"),
-    (r"u_detect\.(stage5_data|stage4_rise|stage4_level)$", "19"),
-    (r"u_refine\.(first_divisor|first_remainder|first_info)$", "1"),
-    (r"u_refine\.class_read$", "5"),
-    (r"u_refine\.(class_last|walk)$", "6"),
-    (r"u_refine\.record$", "7"),
-    (r"u_refine\.cycle_count$", "cycle"),
-]
-
-
-def group_of(name):
-    name = name.replace("$driver$", "")
-    found = re.match(r"u_filter\.g_tap\[(\d+)\]\.partial$", name)
-    if found:
-        return str(14 - int(found.group(1)))
-    found = re.match(r"u_refine\.g_divide\[(\d+)\]\.(divisor|remainder|quotient|info)$", name)
-    if found:
-        return str(1 + int(found.group(1)))
-    for pattern, label in groups:
-        if re.match(pattern, name):
-            return label
-    return None
-
-
 gold = json.load(open(gold_file))["modules"]["proc_path"]
 gate = json.load(open(gate_file))["modules"]["proc_path"]
 
 registers = ("$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe")
+
+# Speed grade 160 adds a stage to the filter (partial_valid) and one ahead of
+# the divider (entry_valid), and every group behind each comes a cycle later.
+names = [n.replace("$driver$", "") for n, c in gold["cells"].items() if c["type"] in registers]
+late = 1 if "u_filter.partial_valid" in names else 0
+refinement = 1 if "u_refine.entry_valid" in names else 0
+detection = 15 + late
+
+# group of each register that may differ, by the cycle of a frame from which
+# the two copies agree on it
+groups = [
+    (r"u_filter\.g_tap\[\d+\]\.(tap_bin|tap_triple)$", 1),
+    (r"u_filter\.g_tap\[\d+\]\.(pair_sum|high_term)$", 2),
+    (r"u_filter\.(total_low|total_high_sum|total_high_carry)$", 14),
+    (r"u_filter\.total$", 15),
+    (r"u_detect\.stage1_data$", detection),
+    (r"u_detect\.(stage2_data|stage1_step)$", detection + 1),
+    (r"u_detect\.stage3_data$", detection + 2),
+    (r"u_detect\.(stage4_data|stage4_above|stage4_least)$", detection + 3),
+    (r"u_detect\.(stage5_data|stage4_rise|stage4_level)$", detection + 4),
+    (r"u_refine\.(entry_left_rise|entry_right_fall|entry_numerator|entry_info)$", 1),
+    (r"u_refine\.(first_divisor|first_remainder|first_info)$", 1 + refinement),
+    (r"u_refine\.class_read$", 5 + refinement),
+    (r"u_refine\.(class_last|walk)$", 6 + refinement),
+    (r"u_refine\.record$", 7 + refinement),
+]
+last_group = detection + 4
+
+
+def group_of(name):
+    name = name.replace("$driver$", "")
+    if name == "u_refine.cycle_count":
+        return "cycle"
+    found = re.match(r"u_filter\.g_tap\[(\d+)\]\.partial$", name)
+    if found:
+        return str(14 - int(found.group(1)))
+    found = re.match(r"u_filter\.g_tap\[(\d+)\]\.(partial_sum|partial_carry)$", name)
+    if found:
+        return str(13 - int(found.group(1)))
+    found = re.match(r"u_refine\.g_divide\[(\d+)\]\.(divisor|remainder|quotient|info)$", name)
+    if found:
+        return str(1 + refinement + int(found.group(1)))
+    for pattern, label in groups:
+        if re.match(pattern, name):
+            return str(label)
+    return None
 
 
 def net_ids(module):
@@ -205,6 +219,12 @@ for name in apart:
     labels.setdefault(group_of(name), []).append(differ("merge.apart." + name, ours, theirs))
 for label, group in labels.items():
     ports["mismatch_" + label] = {"direction": "output", "bits": any_of("merge.group." + label, group)}
+
+# every group port that merge_check reads, empty ones tied low
+for number in range(1, 21):
+    ports.setdefault("mismatch_%d" % number, {"direction": "output", "bits": ["0"]})
+if last_group > 20:
+    sys.exit("merge_pair: group %d lies beyond the 20 that merge_check reads" % last_group)
 
 for name, port in ports.items():
     netnames.setdefault(name, {"hide_name": 0, "bits": port["bits"], "attributes": {}})

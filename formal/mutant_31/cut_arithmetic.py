@@ -45,7 +45,10 @@ def main():
         found.append((tuple(key), match.span(), parameters, connections))
 
     if not found:
-        sys.exit("cut_arithmetic.py: no cell to cut")
+        # speed grade 160 builds its wide sums from narrow blocks, and the copy stays whole
+        open(sys.argv[2], "w").write(text)
+        print("cut_arithmetic.py: no cell to cut, copy left whole")
+        return
     order = sorted(range(len(found)), key=lambda index: found[index][0])
 
     port = max(int(p) for p in re.findall(r"(?m)^  wire .*?(?:input|output) (\d+) ", module))

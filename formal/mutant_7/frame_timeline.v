@@ -33,6 +33,7 @@ module frame_timeline (
   wire [3:0]   read_delay;
   wire [10:0]  load_index;
   wire         bin_valid;
+  wire         partial_valid;
   wire         product_valid;
   wire         y_valid;
   wire [10:0]  y_index;
@@ -48,6 +49,7 @@ module frame_timeline (
   wire         frame_open;
   wire         search_done;
   wire         record_seen;
+  wire         entry_valid;
   wire [5:0]   valid_chain;
   wire         record_valid;
   wire [15:0]  cycle_count;
@@ -85,6 +87,7 @@ module frame_timeline (
     .read_delay     (read_delay),
     .load_index     (load_index),
     .bin_valid      (bin_valid),
+    .partial_valid  (partial_valid),
     .product_valid  (product_valid),
     .y_valid        (y_valid),
     .y_index        (y_index),
@@ -100,6 +103,7 @@ module frame_timeline (
     .frame_open     (frame_open),
     .search_done    (search_done),
     .record_seen    (record_seen),
+    .entry_valid    (entry_valid),
     .valid_chain    (valid_chain),
     .record_valid   (record_valid),
     .cycle_count    (cycle_count)
@@ -127,30 +131,42 @@ module frame_timeline (
   always @*
     assume (!(&acc_frame_done) || since_start <= 12'd1 || since_start >= 12'd2200);
 
+  // stages added by the retiming of speed grade 160
+`ifdef PARTIAL_STAGE
+  localparam [11:0] F = 12'd1;
+`else
+  localparam [11:0] F = 12'd0;
+`endif
+`ifdef ENTRY_STAGE
+  localparam [11:0] R = F + 12'd1;
+`else
+  localparam [11:0] R = F;
+`endif
+
   wire        started = since_start != 12'd0;
   wire [11:0] m = since_start;
   wire [11:0] m4 = m - 12'd4;
-  wire [11:0] m7 = m - 12'd7;
-  wire [11:0] m8 = m - 12'd8;
-  wire [11:0] m9 = m - 12'd9;
-  wire [11:0] m10 = m - 12'd10;
-  wire [11:0] m11 = m - 12'd11;
-  wire [11:0] m12 = m - 12'd12;
-  wire [11:0] m13 = m - 12'd13;
+  wire [11:0] m7 = m - 12'd7 - F;
+  wire [11:0] m8 = m - 12'd8 - F;
+  wire [11:0] m9 = m - 12'd9 - F;
+  wire [11:0] m10 = m - 12'd10 - F;
+  wire [11:0] m11 = m - 12'd11 - F;
+  wire [11:0] m12 = m - 12'd12 - F;
+  wire [11:0] m13 = m - 12'd13 - F;
 
   // idle after reset
   always @*
     if (!started)
       assert (!processing && !start_pulse && !read_active && !read_gap && read_word == 10'd0 &&
               read_enable == 4'd0 && read_delay == 4'd0 && load_index == 11'd0 && !bin_valid &&
-              !product_valid && !y_valid && y_index == 11'd0 && stage_valid == 4'd0 && !finish &&
-              !done && !echo_issue && !frame_open && !search_done && valid_chain == 6'd0 &&
-              !record_valid);
+              !partial_valid && !product_valid && !y_valid && y_index == 11'd0 && stage_valid == 4'd0 &&
+              !finish && !done && !echo_issue && !frame_open && !search_done && !entry_valid &&
+              valid_chain == 6'd0 && !record_valid);
 
   // filter schedule
   always @*
     if (started) begin
-      assert (processing == (m <= 12'd2054));
+      assert (processing == (m <= 12'd2054 + F));
       assert (start_pulse == (m == 12'd1));
       assert (read_active == (m <= 12'd2047));
       assert (read_gap == (m <= 12'd2048 && m[0]));
@@ -162,43 +178,45 @@ module frame_timeline (
       assert (read_delay[3] == (m >= 12'd5 && m <= 12'd2051 && m[0]));
       assert (load_index == ((m >= 12'd5 && m <= 12'd2051) ? m4[10:0] : 11'd0));
       assert (bin_valid == (m >= 12'd5 && m <= 12'd2052));
-      assert (product_valid == (m >= 12'd6 && m <= 12'd2053));
-      assert (y_index == ((m >= 12'd7 && m <= 12'd2054) ? m7[10:0] : 11'h7ff));
-      assert (y_valid == (m >= 12'd7 && m <= 12'd2054 && m7[8:0] >= 9'd11));
+      assert (partial_valid == (F != 12'd0 && m >= 12'd6 && m <= 12'd2053));
+      assert (product_valid == (m >= 12'd6 + F && m <= 12'd2053 + F));
+      assert (y_index == ((m >= 12'd7 + F && m <= 12'd2054 + F) ? m7[10:0] : 11'h7ff));
+      assert (y_valid == (m >= 12'd7 + F && m <= 12'd2054 + F && m7[8:0] >= 9'd11));
     end
 
   // detection delay line and channel ends
   always @*
     if (started) begin
-      assert (stage_valid[0] == (m >= 12'd8 && m <= 12'd2055 && m8[8:0] >= 9'd11));
-      assert (stage_valid[1] == (m >= 12'd9 && m <= 12'd2056 && m9[8:0] >= 9'd11));
-      assert (stage_valid[2] == (m >= 12'd10 && m <= 12'd2057 && m10[8:0] >= 9'd11));
-      assert (stage_valid[3] == (m >= 12'd11 && m <= 12'd2058 && m11[8:0] >= 9'd11));
+      assert (stage_valid[0] == (m >= 12'd8 + F && m <= 12'd2055 + F && m8[8:0] >= 9'd11));
+      assert (stage_valid[1] == (m >= 12'd9 + F && m <= 12'd2056 + F && m9[8:0] >= 9'd11));
+      assert (stage_valid[2] == (m >= 12'd10 + F && m <= 12'd2057 + F && m10[8:0] >= 9'd11));
+      assert (stage_valid[3] == (m >= 12'd11 + F && m <= 12'd2058 + F && m11[8:0] >= 9'd11));
       assert (!stage_valid[0] || (stage_bin[8:0] == m8[8:0] && stage_chan[1:0] == m8[10:9]));
       assert (!stage_valid[1] || (stage_bin[17:9] == m9[8:0] && stage_chan[3:2] == m9[10:9]));
       assert (!stage_valid[2] || (stage_bin[26:18] == m10[8:0] && stage_chan[5:4] == m10[10:9]));
       assert (!stage_valid[3] || (stage_bin[35:27] == m11[8:0] && stage_chan[7:6] == m11[10:9]));
-      assert (finish == (m >= 12'd12 && m <= 12'd2059 && m12[8:0] == 9'd511));
+      assert (finish == (m >= 12'd12 + F && m <= 12'd2059 + F && m12[8:0] == 9'd511));
       assert (!finish || finish_chan == m12[10:9]);
-      assert (done == (m >= 12'd13 && m <= 12'd2060 && m13[8:0] == 9'd511));
+      assert (done == (m >= 12'd13 + F && m <= 12'd2060 + F && m13[8:0] == 9'd511));
       assert (!done || done_chan == m13[10:9]);
-      assert (!echo_issue || (m >= 12'd12 && m <= 12'd2059));
+      assert (!echo_issue || (m >= 12'd12 + F && m <= 12'd2059 + F));
     end
 
   // refinement pipeline and frame
   always @*
     if (started) begin
-      assert (!valid_chain[0] || (m >= 12'd13 && m <= 12'd2060));
-      assert (!valid_chain[1] || (m >= 12'd14 && m <= 12'd2061));
-      assert (!valid_chain[2] || (m >= 12'd15 && m <= 12'd2062));
-      assert (!valid_chain[3] || (m >= 12'd16 && m <= 12'd2063));
-      assert (!valid_chain[4] || (m >= 12'd17 && m <= 12'd2064));
-      assert (!valid_chain[5] || (m >= 12'd18 && m <= 12'd2065));
-      assert (!record_valid || (m >= 12'd19 && m <= 12'd2066));
-      assert (!(m >= 12'd2 && m <= 12'd2061) || frame_open);
-      assert (!frame_open || (m >= 12'd2 && m <= 12'd2067));
-      assert (!search_done || (frame_open && m >= 12'd2061));
-      assert (!(frame_open && m >= 12'd2061) || search_done);
+      assert (!entry_valid || (R != F && m >= 12'd13 + F && m <= 12'd2060 + F));
+      assert (!valid_chain[0] || (m >= 12'd13 + R && m <= 12'd2060 + R));
+      assert (!valid_chain[1] || (m >= 12'd14 + R && m <= 12'd2061 + R));
+      assert (!valid_chain[2] || (m >= 12'd15 + R && m <= 12'd2062 + R));
+      assert (!valid_chain[3] || (m >= 12'd16 + R && m <= 12'd2063 + R));
+      assert (!valid_chain[4] || (m >= 12'd17 + R && m <= 12'd2064 + R));
+      assert (!valid_chain[5] || (m >= 12'd18 + R && m <= 12'd2065 + R));
+      assert (!record_valid || (m >= 12'd19 + R && m <= 12'd2066 + R));
+      assert (!(m >= 12'd2 && m <= 12'd2061 + F) || frame_open);
+      assert (!frame_open || (m >= 12'd2 && m <= 12'd2067 + R));
+      assert (!search_done || (frame_open && m >= 12'd2061 + F));
+      assert (!(frame_open && m >= 12'd2061 + F) || search_done);
     end
 
   // the wake term of detection is covered by the open frame

@@ -32,6 +32,7 @@ module mutant_8_frame #(
   wire       fifo_wr_wake;
   wire       fifo_rd_wake;
   wire       acc_busy;
+  wire       acc_busy_next;
 
   fwp_clock_reset u_clock_reset (
     .core_clk_in    (core_clk),
@@ -113,7 +114,11 @@ module mutant_8_frame #(
     .shots_minus_one (shots_minus_one),
     .frame_done      (frame_done),
     .frame_take      (frame_take),
+`ifdef BUSY_NEXT
+    .busy_next       (acc_busy_next),
+`else
     .busy            (acc_busy),
+`endif
     .fl_rd_en        (fl_rd_en),
     .fl_rd_addr      (fl_rd_addr),
     .fl_rd_data      (),
@@ -134,6 +139,19 @@ module mutant_8_frame #(
     .bank1_b_addr    (),
     .bank1_b_din     ()
   );
+
+`ifdef BUSY_NEXT
+  // the busy flag that fwp_core registers from the next value
+  reg acc_busy_held;
+
+  always @(posedge core_clk_root or negedge pipe_rst_n)
+    if (!pipe_rst_n)
+      acc_busy_held <= 1'b0;
+    else
+      acc_busy_held <= acc_busy_next;
+
+  assign acc_busy = acc_busy_held;
+`endif
 
   // adc_clk edges since rst_n rose, as in miter.sv
   reg       first = 1'b1;

@@ -32,6 +32,7 @@ module proc_path (
   output wire [3:0]   read_delay,
   output wire [10:0]  load_index,
   output wire         bin_valid,
+  output wire         partial_valid,
   output wire         product_valid,
   output wire         y_valid,
   output wire [10:0]  y_index,
@@ -47,6 +48,7 @@ module proc_path (
   output wire         frame_open,
   output wire         search_done,
   output wire         record_seen,
+  output wire         entry_valid,
   output wire [5:0]   valid_chain,
   output wire         record_valid,
   output wire [15:0]  cycle_count
@@ -197,6 +199,11 @@ module proc_path (
   assign load_index = u_filter.load_index;
   assign bin_valid = u_filter.bin_valid;
   assign product_valid = u_filter.product_valid;
+`ifdef PARTIAL_STAGE
+  assign partial_valid = u_filter.partial_valid;
+`else
+  assign partial_valid = 1'b0;
+`endif
   assign y_valid = u_filter.y_valid_q;
   assign y_index = u_filter.y_index;
   assign stage_valid = {u_detect.stage4_valid, u_detect.stage3_valid, u_detect.stage2_valid, u_detect.stage1_valid};
@@ -210,6 +217,11 @@ module proc_path (
   assign frame_open = u_refine.frame_open;
   assign search_done = u_refine.search_done;
   assign record_seen = u_refine.record_seen;
+`ifdef ENTRY_STAGE
+  assign entry_valid = u_refine.entry_valid;
+`else
+  assign entry_valid = 1'b0;
+`endif
   assign valid_chain = u_refine.valid_chain;
   assign record_valid = u_refine.record_valid;
   assign cycle_count = u_refine.cycle_count;
