@@ -430,3 +430,63 @@ clone), built the same ECO database and gave the same figures.
        in r37 and r39. The second round's script read +0.053 ns from the
        sign-off's extraction of the first round and repaired to its 0.08 ns
        margin.
+
+Findings on speed grade 160
+---------------------------
+
+Release 1.2 adds Sopron-FWP-160, release 1.1's function with core_clk at
+6.25 ns, laid out afresh in the same outline (the specification, section
+Speed grade 160). The retiming was judged on trial clock trees at 6.25 ns
+with propagated clocks, scan flops, clock gates, OCV and uncertainty, timed
+at the slow corner with placement parasitics: run r43 on release 1.1's RTL
+and runs r44 to r47 on four rounds of the retimed RTL (record r43). Run r48
+built the 160 part in the working checkout, and run r49 is its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - Split or pipelined, the accumulation add would change the write
+       that the next sample to the same word forwards from. Unchanged, it
+       missed by 0.156 ns on release 1.1's RTL at the trial tree (r43, six
+       endpoints), and its write into B_DIN by 0.069 ns.
+     - high
+     - The add stays in one cycle, forwarding included, with one adder under
+       each half of the word and its operand picked by one-hot selects
+       registered in the read stage, so no half or result multiplexer
+       crosses the macro.
+     - The accumulation and macro input classes of the trial trees, +0.506
+       and +0.776 ns in r48, and the sign-off's setup of the same paths in
+       r48, +0.294 ns into write_data and +0.469 ns into B_DIN at the slow
+       corner. The locked bench on the 160 RTL (bench item, r48) and the
+       fault no_forward, which drops the forward of the newest write and
+       fails the bench.
+   * - SG-2
+     - Registered as a whole, the accumulation gate's enable opens one edge
+       late, and a ring write lands on a shut register file clock. A stage
+       outside its gate's busy term can strand the last record.
+     - medium
+     - No enable is registered as a whole. The accumulators' busy flags come
+       from one register loaded with their next value, which equals their
+       OR on every edge. The stages added in the filter and refinement lie
+       inside the processing gate's busy terms.
+     - ``tb/gate_wake_tb.sv``: a frame that ends while the accumulators are
+       idle, with channel 0's first bins checked against the model, ring
+       writes to a gated register file with read-back (THRESHOLD_MIN
+       included), and a frame whose last record is channel 3's bin 510,
+       which passes every added stage. All pass on the 160 RTL at 6.25 ns,
+       and the fault acc_wake_registered fails the first.
+   * - SG-3
+     - Judged on placement with ideal clocks, the retiming would miss the
+       insertion delay that clock-gate enables lose and the macros' offset.
+     - medium
+     - Every round was judged on a trial clock tree at 6.25 ns with
+       propagated clocks.
+     - Record r43: the worst slack and count of failing endpoints of each
+       class on release 1.1's RTL and after each round.

@@ -64,6 +64,24 @@ change. Software tells the releases apart by writing a non-zero value to
 0x05 and reading it back. Release 1.1 returns the value written, and
 releases 1.0 and 1.0.1 return zero.
 
+Speed grade 160
+---------------
+
+Sopron-FWP-160 (release 1.2) is a second part on the same die, whose core
+clock runs at up to 160 MHz (6.25 ns) where the base part's runs at up to
+140 MHz. A frame's processing budget stays 2,200 core cycles, which is
+13.75 us at 160 MHz. The register map, reset values, pinout, pad cells,
+package and board connections are release 1.1's, so software and boards
+made for release 1.1 serve the 160 part unchanged. The pads' order and
+places on the final layout are compared with the pinout of release 1.1 by
+``scripts/pinout_compare``. ADC, report bus and ring timing are those of the
+base part. Every crossing and the bound on rst_n in scan shift and capture
+are 6.0 ns, below the core period.
+
+The part reads back the value written to THRESHOLD_MIN, as release 1.1 does.
+ID reads the same value on both parts, so the registers do not tell them
+apart, and the part is known from its marking.
+
 Supplies
 --------
 

@@ -492,6 +492,72 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r43
+     - 499c94e with eco/rtl.patch, working checkout
+     - trial clock tree of release 1.1's RTL at 6.25 ns (record r43)
+     - -0.478 / not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - r44
+     - ff8d3ac
+     - trial clock tree of a round of the retimed RTL (record r43)
+     - -0.444 / not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - r45
+     - working changes after ff8d3ac
+     - trial clock tree of a round of the retimed RTL (record r43)
+     - -1.304 / not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - r46
+     - working changes after ff8d3ac
+     - trial clock tree of a round of the retimed RTL (record r43)
+     - -0.112 / not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - r47
+     - working changes after ff8d3ac
+     - trial clock tree of a round of the retimed RTL (record r43)
+     - -0.392 / not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - r48
+     - flow of 910cdf5, sign-off configuration of 535cac8, working checkout
+     - make speed160 to the GDS after the second ECO round, sign-off of sopron_fwp_160 (record r48)
+     - +0.046 / 0
+     - +0.759
+     - +0.133
+     - +4.825
+     - +0.081 (fast)
+     - 0 (global route)
+     - 0 (router)
+     - SIGNOFF_AREA
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -512,7 +578,8 @@ r18_correlation.rst, r19 in r19_release.rst, r20 in r20_port_eco.rst,
 r21 and r22 in r21_release.rst, r23 in r23_release.rst, r24 in
 r24_own_checks.rst, r25 and r27 in r25_release.rst, r26 in
 r26_mutant_proofs.rst, r28 to r34 in r31_release.rst, r35 to r38 in
-r35_eco1.rst, and r39 to r42 in r39_release.rst. The clock columns of r35,
+r35_eco1.rst, r39 to r42 in r39_release.rst, r43 to r47 in
+r43_speed160_retiming.rst and r48 in r48_speed160.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.
 
@@ -522,4 +589,5 @@ r09_eco.rst, r10_eco_trial.rst, r11_clock_tree.rst, r12_release.rst,
 r13_after_release.rst, r17_release.rst, r18_correlation.rst,
 r19_release.rst, r20_port_eco.rst, r21_release.rst, r23_release.rst,
 r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
-r31_release.rst, r35_eco1.rst, r39_release.rst.
+r31_release.rst, r35_eco1.rst, r39_release.rst, r43_speed160_retiming.rst,
+r48_speed160.rst.

@@ -8,9 +8,28 @@ finished frame at 140 MHz, finds up to eight echoes per channel, refines each
 to 1/64 bin and sends 64-bit echo records on a byte-wide valid/ready bus. A
 serial register ring on its own clock configures it. Release 1.1 adds one
 register, THRESHOLD_MIN, by ECO on the routed database of release 1.0.1; its
-layout is the sign-off level `sopron_fwp_eco1`.
+layout is the sign-off level `sopron_fwp_eco1`. Release 1.2 adds
+Sopron-FWP-160, the same function on the same die with the core clock at
+160 MHz, laid out afresh from retimed RTL as the level `sopron_fwp_160`.
 
 ## Release status
+
+### Release 1.2
+
+Release 1.2 adds the level `sopron_fwp_160`, built by `make speed160` from
+release 1.1's RTL with `speed160/rtl.patch` on top (the patch leaves release
+1.1's sources byte for byte as released, and `make speed160-sources` applies
+it to a copy). Run r48 built it in the working checkout from the flow inputs of commit
+910cdf5 and signed it off with the configuration of 535cac8, which differ
+from 910cdf5's only in the sign-off's modes and rows (`runs/r48_speed160.rst`), after trial clock trees
+r43 to r47 of the retiming (`runs/r43_speed160_retiming.rst`). The release
+run of 1.2, `make signoff LEVEL=160` from a fresh clone of the closing commit,
+is r49.
+
+RELEASE_1_2_STATUS
+
+
+### Release 1.1
 
 Release 1.1 is commit 499c94e, whose code is that of ee646ba; the commits
 after it change only records and documents. Run r39,
@@ -73,6 +92,45 @@ layout picture and sign-off figures.
 The RTL is frozen at commit dd34ea2, and the floorplan is built to the
 frozen outline: a core of 1,719.36 x 1,719.90 um at 51.9% utilization of the
 scan netlist, in a die of 2,440 um square (die_area_um2 5,953,600).
+
+## Release notes, 1.2
+
+Release 1.2 adds Sopron-FWP-160, a second part on the same die whose core
+clock runs at 160 MHz (6.25 ns) with release 1.1's function, register map,
+pads, die and core outline (the specification, section Speed grade 160). Its
+sign-off level is `sopron_fwp_160`, laid out afresh by `make speed160`. The
+files that `sopron_fwp` and `sopron_fwp_eco1` read are those of release 1.1,
+so `make eco` and `make eco1` build releases 1.0.1 and 1.1 as before.
+
+- `speed160/rtl.patch` retimes release 1.1's RTL in a copy
+  (`make speed160-sources`, `build/speed160/src/rtl`). The accumulation add
+  stays in one cycle with one adder under each half of the word, the
+  accumulators' busy flags reach the accumulation gate from one register
+  loaded with their next value, the filter keeps its partial sums in
+  carry-save form, detection and refinement add and compare in blocks of
+  eight bits that synthesis keeps apart (`fwp_add_select`), refinement
+  gains an entry stage and divides without restoring, and the bank macros'
+  clock pins lead their read registers by 0.6 ns. A frame takes two more
+  cycles.
+- The locked testbench of release 1.1 passes on the 160 RTL at 6.25 ns.
+  `tb/gate_wake_tb.sv` adds the trials of design review SG-2 (an idle frame
+  end, ring writes to a gated register file, and a last record through
+  every added stage), run by `scripts/trial_bench` and counted as an extra
+  bench for coverage and mutants.
+- `speed160/` holds the part's SDC of each mode at 6.25 ns with 6.0 ns
+  bounds, its flow settings and `timing_classes.tcl`, which sorts the
+  endpoints of a trial clock tree by class (record r43).
+- New own checks: `scripts/macro_offset` measures the macros' clock lead,
+  and `scripts/pinout_compare` holds the part's pads, their order and places
+  to release 1.1's pinout. Each is seen to fail on a bad input (the faults
+  `macro_lead_bound` and `moved_pad`).
+- The proofs in `formal/` take the RTL from `FORMAL_RTL`, and those of 3, 6,
+  22 and 31 now name ECO 1's registers, so that they hold on release 1.1's
+  RTL as on 1.0.1's (record r50).
+- `make signoff LEVEL=160` builds and judges the 160 part from a fresh clone
+  (`scripts/release160`), and `make ci` runs the three levels' lock and
+  design, the 160 part's bench with coverage, mutants and trials, its flow
+  through placement with its checks, and each level's early sign-off.
 
 ## Release notes, 1.1
 
