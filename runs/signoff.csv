@@ -17,6 +17,24 @@ sopron_fwp,setup_slack_ns,0.024953
 sopron_fwp,synth_cells,37843
 sopron_fwp,timed_endpoints,49274
 sopron_fwp,wire_length_um,2.36007e+06
+sopron_fwp_160,bench_frame_cycles,1996
+sopron_fwp_160,bench_idle_from_ns,354723
+sopron_fwp_160,bench_idle_to_ns,394723
+sopron_fwp_160,bench_virus_from_ns,357308
+sopron_fwp_160,bench_virus_to_ns,418808
+sopron_fwp_160,cell_area_um2,727897
+sopron_fwp_160,core_area_um2,2.95713e+06
+sopron_fwp_160,die_area_um2,5.9536e+06
+sopron_fwp_160,excepted_endpoints,22550
+sopron_fwp_160,exceptions,20
+sopron_fwp_160,hold_slack_ns,0.08121
+sopron_fwp_160,max_delays_ns,6
+sopron_fwp_160,period_ns,6.25
+sopron_fwp_160,power_mw,97.5656
+sopron_fwp_160,setup_slack_ns,0.046261
+sopron_fwp_160,synth_cells,40585
+sopron_fwp_160,timed_endpoints,51412
+sopron_fwp_160,wire_length_um,2.48034e+06
 sopron_fwp_eco1,bench_frame_cycles,1994
 sopron_fwp_eco1,bench_idle_from_ns,354723
 sopron_fwp_eco1,bench_idle_to_ns,394723
