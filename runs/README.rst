@@ -557,7 +557,7 @@ means before the clock tree, with estimated parasitics.
      - +0.081 (fast)
      - 0 (global route)
      - 0 (router)
-     - SIGNOFF_AREA
+     - 727,897
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],

@@ -115,4 +115,26 @@ The project's scripts
      - the three gate wake trials pass at 6.25 ns; the last-record trial's
        frame takes 2,067 cycles
 
-SIGNOFF_TAIL
+Verdict
+-------
+
+The sign-off ended in::
+
+  SIGNOFF OPEN sopron_fwp_160 (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, record
+
+Every item passed but the two listed rows: mutants at 25 of 30 (83.3%,
+control 20 of 20), with survivors in logic that the retiming left as it
+was, and routing's top_layer on the 52 port pins of the bond pads. DRC (the
+kit's deck with density, 2,144 s) found no marker, LVS matched, and the
+faults item caught no_forward, acc_wake_registered, moved_pad and
+macro_lead_bound. The record item wrote the level's 18 figures into
+``runs/signoff.csv`` (commit af4c210). Among the figures: 40,585 cells after
+synthesis, 41,311 placed and 5,533 registers, standard-cell area 727,897 um2
+(57.17% of the core), power 97.6 mW at the typical corner over the virus
+window, static drop 5.04 mV (0.42%), clock slew 134.6 ps at the typical
+corner, wire 2,480,344 um.
+
+The mutants and coverage run beside the layout gave the same 25 of 30 on
+the same RTL. ``make views`` with the 160 part's modes wrote and read back
+the hand-off views into ``build/views_160``, while the sign-off ran. The
+stricter antenna deck was not run.

@@ -26,7 +26,33 @@ r43 to r47 of the retiming (`runs/r43_speed160_retiming.rst`). The release
 run of 1.2, `make signoff LEVEL=160` from a fresh clone of the closing commit,
 is r49.
 
-RELEASE_1_2_STATUS
+r48's sign-off of the 160 part ends in SIGNOFF OPEN with only listed rows
+open, the same two as at the released levels:
+
+    sopron_fwp_160   SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, record
+
+Timing holds at 160 MHz in every mode and corner: setup +0.046 ns (func,
+slow corner, the filter's input into g_tap[6].tap_triple[16]) and hold
++0.081 ns (fast corner). Per clock at the slow corner: core_clk +0.046 ns,
+adc_clk +0.759 ns, rpt_clk +0.133 ns, ring_clk +4.825 ns. DRC, LVS,
+equivalence with the retimed RTL's synthesis, the electrical, power and
+static drop checks, the locked bench, gatesim and all four faults passed
+(`runs/r48_speed160.rst`).
+
+Open rows of `signoff/pending` for `sopron_fwp_160`, each with its figure:
+
+- mutants, a `tool:` row: 25 of 30 caught (83.3%, bar 85%), control 20 of
+  20. The five survivors lie in logic that the retiming did not change and
+  are the released levels' 6, 22, 8, 13 and 7; none lies in the retimed
+  arithmetic. The project's proofs (record r50) prove 6 and 13 on the 160
+  RTL, while 7 and 22 stay undecided under the assumed spacing of finished
+  frames and 8 on its comparison time-out, as at the released levels;
+- the routing item's `tool:` row, seen again on this level: the 52 signal
+  pins on the bond pads count as nets above Metal5, and
+  `scripts/signal_layers` finds no routed wire above Metal5;
+- `utilization-160`: the utilization script reads 52.93% for the scan
+  netlist at the floorplan, over the 52% target (51.98% for release 1.0.1),
+  since the retimed RTL is 4.0% larger and the die and core are kept.
 
 
 ### Release 1.1
@@ -132,6 +158,30 @@ so `make eco` and `make eco1` build releases 1.0.1 and 1.1 as before.
   design, the 160 part's bench with coverage, mutants and trials, its flow
   through placement with its checks, and each level's early sign-off.
 
+Release 1.2 keeps the known limits of 1.1 and 1.0.1 below, and adds these:
+
+- the worst path of the 160 part is the filter's input, from the channels'
+  pair registers through the bin select and the triple into the twelve tap
+  copies, at +0.046 ns. A register at the filter's input would take it apart
+  for one cycle a frame; it was written and dropped (record r48);
+- the macros' clock lead is designed at 0.6 ns, above the 0.3 ns first
+  planned, because the read path needs it at 6.25 ns (the specification,
+  section Speed grade 160); the writes into the macros keep +0.469 ns;
+- the flow's ABC script has no delay target, so the RTL holds the structure
+  of every wide add (carry save, or carry select kept apart by `keep`), and
+  an add written plainly in later changes would come out as a carry chain;
+- utilization is 52.93% of the scan netlist, over the 52% target, in the
+  die and core outline of release 1.1;
+- `scripts/activity`, `scripts/power_setup.tcl` and `scripts/write_views`
+  take the 160 part's period, constraints and modes from the environment,
+  with release 1.1's values as defaults, and `make ci` no longer runs the
+  ECO level's bench or the base flow's placement (each runs in `make
+  signoff`). The RTL, testbench, model, cases, constraints, flow settings,
+  ECO scripts and sign-off configurations of the released levels are
+  unchanged since 499c94e. Of the scripts that their faults call, only
+  `scripts/write_views` changed, by that variable; the released levels were
+  not built again in release 1.2's run.
+
 ## Release notes, 1.1
 
 Release 1.1 adds register 0x05 THRESHOLD_MIN (the interface specification,
@@ -235,6 +285,15 @@ views and the layout:
 
 ## Routed layout
 
+![Routed layout of the 160 part](runs/r48_route.png)
+
+Routed layout of Sopron-FWP-160, drawn from run r48's final database
+(standard and filler cells blue, scan flops dark blue, macros dark grey,
+pads and bond pads around the core, grid straps on Metal5, TopMetal1 and
+TopMetal2). The macros stand where release 1.1 has them, and the filter,
+detection and refinement on the spine between the columns and above the
+east pairs.
+
 ![Routed layout](runs/r37_route.png)
 
 Routed layout of release 1.1, drawn in run r37 (`make eco1` with the code
@@ -248,7 +307,33 @@ was drawn again byte for byte from r35's and r39's databases.
 
 ## Targets and results
 
-Both levels from the release run r39 (`make signoff` on commit 499c94e,
+The 160 part from run r48 (working checkout, the flow inputs of 910cdf5)
+beside release 1.1 from its release run r39. The release run of 1.2 (r49)
+builds the same code from a fresh clone.
+
+| Target | Limit | Sopron-FWP-160 (r48) | Release 1.1 (r39) |
+|---|---|---|---|
+| Core clock | 6.25 ns for the 160 part, 7.142 ns for 1.1 | 6.25 ns (160 MHz) | 7.142 ns (140 MHz) |
+| Setup, every mode and corner | no negative slack | +0.046 ns (func, slow, the filter's input) | +0.031 ns (func, slow, rpt_data) |
+| Hold, every mode and corner | no negative slack | +0.081 ns (fast) | +0.080 ns (fast) |
+| WNS by clock (func, slow) | no negative slack | core_clk +0.046, adc_clk +0.759, rpt_clk +0.133, ring_clk +4.825 ns | core_clk +0.150, adc_clk +0.916, rpt_clk +0.031, ring_clk +5.992 ns |
+| Crossing and rst_n bounds | 6.0 ns (160), 7.0 ns (1.1) | met in every mode | met |
+| Lead of the bank macros' clock pins | 0.6 ns designed, 0.3 to 0.9 ns allowed | 0.460 to 0.773 ns, mean 0.609 ns (own script) | 0.379 to 0.613 ns for a designed 0.5 ns (own script, r39's database) |
+| Port registers within 300 ps of their clock's mean (DR-18) | 300 ps | 226 ps slow, 129 ps fast (own script) | 263 ps and 107 ps |
+| SRAM input slew margin | positive | +0.227 ns (own script) | +0.258 ns |
+| Static IR drop at the power virus | 1.6% (19.2 mV) a rail | 5.04 mV (0.42%) by the sign-off; VDD 5.10 mV, VSS 5.00 mV (own script) | VDD 4.47 mV, VSS 4.84 mV |
+| Static IR drop at 1.25 times the virus power | 24 mV | VDD 6.37 mV, VSS 6.25 mV (own script) | VDD 5.66 mV, VSS 6.14 mV |
+| Power at the virus window | recorded | 97.6 mW (sign-off, typical corner) | 94.8 mW |
+| Idle standard-cell power | at most 15% of the virus | 10.3% (own script, at 6.25 ns) | 9.2% |
+| Utilization | 52% of the scan netlist | 52.93% of the scan netlist, 57.17% on the final database (own script; open row) | 51.98% for 1.0.1's scan netlist, 56.56% on the final database |
+| Frame processing time | at most 2,200 core cycles | 1,996 cycles in the bench, 2,067 in the last-record trial | 1,994 cycles |
+| Cells | about 31,000 | 40,585 after synthesis, 41,311 placed, 5,526 scan flops in 8 chains of 690 or 691 | 31,772 in 1.0.1's scan netlist and 625 added |
+| DRC and LVS | no marker, match | 0 markers, match | 0 markers, match |
+| Testbench | all runs pass | 12 of 12 runs of the locked bench at 6.25 ns, 3 of 3 gate wake trials, gatesim 24 of 24 | 12 of 12 |
+| Mutants and coverage | 85% of 30, 90% lines and branches | 25 of 30 (83.3%, open row), control 20 of 20; lines 100%, branches 98.0% | 23 of 30 (76.7%); lines 100%, branches 97.8% |
+
+
+The released levels from the release run r39 (`make signoff` on commit 499c94e,
 fresh clone): the ECO level `sopron_fwp_eco1` (release 1.1) beside
 `sopron_fwp` (release 1.0.1). Each figure equals the one that r37 gave for
 the ECO level, or r35 and r31 for the base, in the working checkout and the
@@ -316,7 +401,8 @@ in for the item, which stays open with a `tool:` reason.
 ## Hand-off
 
 `make views` writes what chip integration receives for release 1.1 into
-`build/views`, from the ECO level's final database and the sign-off's
+`build/views` (for the 160 part, `make signoff LEVEL=160` writes them into
+`build/views_160` from its final database with its own modes), from the ECO level's final database and the sign-off's
 extraction of it, and reads each view back with the tool that uses it.
 `make signoff` runs it for both levels. The views of release 1.1 in r39
 passed, with every clock-to-output arc of the models within 0.401%, 0.479%
@@ -350,7 +436,7 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the ECO level's bench, coverage and mutants, both levels' lock, design and early sign-off, the flow through placement, its checks and the scan shift simulation (what `.ci/run` calls); release 1.0.1's bench, which is not edited, runs in the base level's sign-off of `make signoff` (r39: 17 of 17 bench items) |
+| `make ci` | the test command (what `.ci/run` calls): lock and design of the three levels, the 160 part's bench with coverage, mutants and the gate wake trials, its flow through placement with `speed160-check-flow`, `speed160-check-floorplan` and the scan shift simulation, and the early sign-off of each level (the released levels on their synthesized netlists). The benches of the released levels run in their sign-off by `make signoff` (r39: 17 of 17 bench items each), not in CI |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow` |
 | `make cts`, `make grt`, `make route`, `make final` | the later stages; `final` writes the GDS with seal ring and fill |
 | `make eco` | timing repair on the routed database (`flow/eco.tcl`) in two rounds (variants `eco_1` and `eco`), each from the sign-off's extraction of the layout before it, with its own final report and GDS; the sign-off configuration judges the variant `eco` |
@@ -360,14 +446,20 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make idle-ratio`, `make ir-maps` | idle over virus standard-cell power, and the static drop maps of VDD and VSS at both loads, on the latest database of the flow |
 | `make port-skew` | clock arrival at the port registers of the final layout, with the sign-off's slow and fast parasitics from `SIGNOFF_OUT` |
-| `make signoff` | builds HEAD in a fresh clone under `build/release/` to both levels' GDS (release 1.0.1 and ECO 1 on it), signs off each and runs the project's measurements on each, with a pass or fail for each in the clone's `build/checks/summary.txt` |
+| `make signoff` | builds HEAD in a fresh clone under `build/release/` to both levels' GDS (release 1.0.1 and ECO 1 on it), signs off each and runs the project's measurements on each, with a pass or fail for each in the clone's `build/checks/summary.txt`; `make signoff LEVEL=160` does the same for the 160 part (`scripts/release160`) |
+| `make speed160-sources`, `make speed160-trial` | the 160 part's RTL (release 1.1's with `speed160/rtl.patch`) in `build/speed160/src/rtl`, and release 1.1's RTL at 6.25 ns through the clock tree (variant `speed160_trial`) |
+| `make speed160` | the 160 part to the GDS (variant `speed160`), then two timing repair rounds on the sign-off's extraction and the GDS again (variants `speed160_eco_1` and `speed160_eco`); `signoff/sopron_fwp_160.toml` judges `speed160_eco`. `make speed160-cts` and the other stage targets stop earlier |
+| `ODB=... SDC=... SLACK_LIMIT=1.0 openroad -exit speed160/timing_classes.tcl` | worst slack and failing endpoints of each path class on a clock tree's database, at the slow corner |
+| `scripts/trial_bench RTL_DIR OUT_DIR PERIOD_NS` | the gate wake trials of `tb/gate_wake_tb.sv` on the RTL in a folder |
+| `scripts/macro_offset DATABASE.odb SLOW.spef FUNC.sdc MIN_PS MAX_PS` | lead of each bank macro's clock pins ahead of its read registers at the slow corner |
+| `scripts/pinout_compare DATABASE.odb doc/pinout.rst` | the database's pads, order and places against release 1.1's pinout |
 | `scripts/signal_layers DATABASE.odb` | counts signal and clock wires above Metal5 |
 | `make views`, `make pinout RUN_NAME=RUN` | the hand-off views of release 1.1 in `build/views`, and `doc/pinout.rst` from its final database |
 | `scripts/layout_picture DATABASE.odb PICTURE.png [PIXELS] [CELLS.txt [zoom]]` | the layout picture, with listed cells (an ECO's `eco1_cells.txt`) in red, and with `zoom` only their area |
 | `scripts/clock_slack SIGNOFF_OUT [MODE CORNER]` | worst and total negative setup slack of each clock, read from the sign-off's own timing table (func, slow by default), for the table of runs |
 | `scripts/macro_slew DATABASE.odb SLOW.spef` | slew margin of every macro input pin at the slow corner |
 | `scripts/compare_paths -o DIR LABEL=ODB,PARASITICS ...` | setup of the reference's worst endpoints from several parasitic sources (global routes, a SPEF) |
-| `make proofs`, `make proofs-reaching` | the project's proofs that a mutant survivor changes no pin from reset (`formal/mutant_N/prove`), and each proof on a mutant that reaches a pin, which it must fail to prove |
+| `make proofs`, `make proofs-reaching` | the project's proofs that a mutant survivor changes no pin from reset (`formal/mutant_N/prove`), and each proof on a mutant that reaches a pin, which it must fail to prove; `FORMAL_RTL=FOLDER` proves them on another RTL (release 1.1's in `build/eco1/src/rtl`, the 160 part's in `build/speed160/src/rtl`) |
 | `python3 model/make_cases.py` | rewrites the test cases from the reference model |
 
 `build/` holds every generated file and is not part of the repository.
@@ -378,14 +470,15 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 |---|---|
 | `rtl/` | Verilog, one module per file (release 1.0.1) |
 | `eco/` | ECO 1 (release 1.1): the patches of the RTL, testbench and model, the added logic, the ECO and repair scripts, and the ECO level's design description |
-| `tb/` | self-checking top-level testbench |
+| `speed160/` | the 160 part (release 1.2): the RTL patch, its SDC of each mode, flow settings, make rules, design description and the timing-class report |
+| `tb/` | self-checking top-level testbench, and the gate wake trials of the 160 part (`gate_wake_tb.sv`) |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/cases/` | test inputs and expected records, written by the model |
+| `tests/cases/` | test inputs and expected records, written by the model; `tests/trials/` those of the gate wake trials |
 | `constraints/` | SDC for the func, shift and capture modes and for the flow |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
 | `scripts/` | the project's own checks |
 | `formal/` | the proofs of the mutant survivors |
 | `tests/faults/` | bad inputs that the project's own checks must reject, planted by the sign-off's faults item |
-| `signoff/` | sign-off configurations of both levels (`sopron_fwp`, `sopron_fwp_eco1`) with their shared part (`sopron_fwp_die.toml`), locked limits and open items |
+| `signoff/` | sign-off configurations of the three levels (`sopron_fwp`, `sopron_fwp_eco1` with their shared part `sopron_fwp_die.toml`, and `sopron_fwp_160`), locked limits and open items |
 | `doc/` | specification, interface specification, design review, integration notes, pinout, static drop maps |
 | `runs/` | table of runs and a record of each run that decided something |
