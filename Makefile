@@ -232,8 +232,12 @@ ci-eco1-early: eco1-synth
 	signoff run $(ECO1_CONFIG) --early $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO1_SYNTH_VARIANT)/1_2_yosys.v \
 		--out build/ci/eco1_early
 
+# The released levels' part runs first, since it writes release 1.1's sources
+# again, and then the 160 part's bench and layout side by side.
 ci:
-	$(MAKE) -j 4 ci-function ci-early ci-eco1-early ci-speed160-function ci-speed160-layout
+	$(MAKE) ci-function ci-early ci-eco1-early
+	$(MAKE) speed160-sources
+	$(MAKE) -j 2 ci-speed160-function ci-speed160-layout
 
 # the project's own proofs of the mutant survivors, and each proof on a
 # mutant that reaches a pin, which it must fail to prove

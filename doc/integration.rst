@@ -35,8 +35,11 @@ project's own checks and documents. Release 1.1 adds one register by ECO on
 the routed database of release 1.0.1 (see Release 1.1). It was built and
 signed off in run r37 in the working checkout and in run r39, its release
 run (``make signoff`` on commit 499c94e from a fresh clone), with the same
-figures. The figures in these notes are of release 1.0.1 unless they name
-r37 or r39.
+figures. Release 1.2 adds Sopron-FWP-160 (see Speed grade 160), built and
+signed off in run r48 in the working checkout and in r49, its release run
+(``make signoff LEVEL=160``), with SIGNOFF OPEN on the same two rows. The
+figures in these notes are of release 1.0.1 unless they name r37, r39, r48
+or r49.
 
 Release 1.1
 -----------
@@ -76,7 +79,11 @@ made for release 1.1 serve the 160 part unchanged. The pads' order and
 places on the final layout are compared with the pinout of release 1.1 by
 ``scripts/pinout_compare``. ADC, report bus and ring timing are those of the
 base part. Every crossing and the bound on rst_n in scan shift and capture
-are 6.0 ns, below the core period.
+are 6.0 ns, below the core period. In r48 setup held by +0.046 ns and hold
+by +0.081 ns in every mode and corner, the static drop at 1.25 times the
+virus power was 6.37 mV on VDD and 6.25 mV on VSS against 24 mV, the power
+over the virus window 97.6 mW at the typical corner (94.8 mW for release
+1.1), and the port registers lay within 226 ps of their clock's mean.
 
 The part reads back the value written to THRESHOLD_MIN, as release 1.1 does.
 ID reads the same value on both parts, so the registers do not tell them

@@ -1,5 +1,7 @@
 # speed grade 160 (release 1.2), the level sopron_fwp_160
-SPEED160_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's stages run one at a time, also under make -j: the flow's own
+# makefile took a stage's results for missing when its stages ran in parallel.
+SPEED160_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/speed160/config.mk WORK_HOME=$(WORK_HOME)
 SPEED160_SRC = build/speed160/src
 SPEED160_CONFIG = signoff/sopron_fwp_160.toml
@@ -15,12 +17,16 @@ speed160-trial: eco1-sources
 # from build/eco1/src. The RTL is written beside the copy and replaces only the
 # files whose content changed, so that the flow does not run again on new
 # dates alone.
-speed160-sources: eco1-sources
+speed160-sources: | $(ECO1_SRC)/tb/sopron_fwp_tb.sv
 	rm -rf $(SPEED160_SRC).new && mkdir -p $(SPEED160_SRC).new $(SPEED160_SRC)
 	cp -r rtl $(SPEED160_SRC).new/
 	for patch in eco/rtl.patch speed160/rtl.patch; do patch -s -p1 -d $(SPEED160_SRC).new < $$patch || exit 1; done
 	rsync -rc --delete $(SPEED160_SRC).new/ $(SPEED160_SRC)/
 	rm -rf $(SPEED160_SRC).new
+
+# release 1.1's sources, written once unless make eco1-sources writes them again
+$(ECO1_SRC)/tb/sopron_fwp_tb.sv:
+	$(MAKE) eco1-sources
 
 .PHONY: speed160-synth speed160-place speed160-cts speed160-grt speed160-route
 
