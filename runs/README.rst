@@ -558,6 +558,50 @@ means before the clock tree, with estimated parasitics.
      - 0 (global route)
      - 0 (router)
      - 727,897
+   * - r49
+     - af4c210, fresh clone (make signoff LEVEL=160), release 1.2, sopron_fwp_160
+     - as r48, sign-off R49_VERDICT
+     - +0.046 / 0
+     - +0.759
+     - +0.133
+     - +4.825
+     - +0.081 (fast)
+     - 0 (global route)
+     - 0 (router); kit deck: 0
+     - 727,897
+   * - r50
+     - 6e9a83f, scratch folders
+     - formal/run on release 1.0.1, 1.1 and the 160 RTL (record r50)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r51
+     - 50731b2 with r39's build folder
+     - faults of sopron_fwp (18 of 18) and sopron_fwp_eco1 (3 of 3) with HEAD's scripts
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r52
+     - 50731b2 and 61af3e8, fresh clones
+     - .ci/run with an empty HOME: stopped in the 160 placement on 50731b2, passed in 8 min 38 s on 61af3e8
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -579,7 +623,8 @@ r21 and r22 in r21_release.rst, r23 in r23_release.rst, r24 in
 r24_own_checks.rst, r25 and r27 in r25_release.rst, r26 in
 r26_mutant_proofs.rst, r28 to r34 in r31_release.rst, r35 to r38 in
 r35_eco1.rst, r39 to r42 in r39_release.rst, r43 to r47 in
-r43_speed160_retiming.rst and r48 in r48_speed160.rst. The clock columns of r35,
+r43_speed160_retiming.rst, r48 in r48_speed160.rst, r49, r51 and r52 in
+r49_release.rst and r50 in r50_proofs.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.
 
@@ -590,4 +635,4 @@ r13_after_release.rst, r17_release.rst, r18_correlation.rst,
 r19_release.rst, r20_port_eco.rst, r21_release.rst, r23_release.rst,
 r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
 r31_release.rst, r35_eco1.rst, r39_release.rst, r43_speed160_retiming.rst,
-r48_speed160.rst.
+r48_speed160.rst, r49_release.rst, r50_proofs.rst.

@@ -97,7 +97,9 @@ Open rows of `signoff/pending`, each with its figure:
   proof carries over (and 4's, which this draw proves equivalent); 3, 6, 22
   and 31 (32 in this draw) end undecided, 6 and 31 on an assertion about a
   register that ECO 1 adds, which their invariants do not cover, and 7 and
-  8 stay undecided as on 1.0.1's RTL;
+  8 stay undecided as on 1.0.1's RTL. Extended in release 1.2 to name ECO
+  1's registers (record r50), they prove 3, 4, 6, 13 and 31 on the patched
+  RTL, with 7, 8 and 22 undecided as on 1.0.1's;
 - the routing item's `tool:` row at each level: the check counts the 52
   signal ports as nets above Metal5 because their pins lie on the bond pads
   in TopMetal2. `scripts/signal_layers` stands in: no routed net has wire
