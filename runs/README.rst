@@ -560,7 +560,7 @@ means before the clock tree, with estimated parasitics.
      - 727,897
    * - r49
      - af4c210, fresh clone (make signoff LEVEL=160), release 1.2, sopron_fwp_160
-     - as r48, sign-off R49_VERDICT
+     - as r48, sign-off SIGNOFF OPEN (mutants and routing open), record 20 of 20
      - +0.046 / 0
      - +0.759
      - +0.133

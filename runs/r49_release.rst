@@ -18,7 +18,47 @@ tree's repair ended at +0.154 ns, global routing at 3,237,926 um with no
 overflow), and the final DEF equals r48's apart from the clone's folder in
 net names. The timing classes at the tree equal r48's (record r43).
 
-SUMMARY_PLACEHOLDER
+Summary
+-------
+
+``build/checks/summary.txt`` of the clone, 1 h 49 min in all::
+
+  release af4c210 (af4c2100371e59b035521eb267447af4edb8a817), level sopron_fwp_160
+  lock            pass  build/checks/lock.log
+  released        FAIL  build/checks/released.log
+  flow            pass  build/checks/flow.log
+  classes         pass  build/checks/classes.log
+  signoff         pass  build/checks/signoff.log
+  trials          pass  build/checks/trials.log
+  views           pass  build/checks/views.log
+  scan-sim        pass  build/checks/scan-sim.log
+  netlist         pass  build/checks/netlist.log
+  four-state      pass  build/checks/four-state.log
+  utilization-160 FAIL  build/checks/utilization-160.log
+  signal-layers   pass  build/checks/signal-layers.log
+  idle-ratio      pass  build/checks/idle-ratio.log
+  ir-maps         pass  build/checks/ir-maps.log
+  port-skew       pass  build/checks/port-skew.log
+  macro-offset    pass  build/checks/macro-offset.log
+  macro-slew      pass  build/checks/macro-slew.log
+  pinout          pass  build/checks/pinout.log
+  sign-off verdict, sopron_fwp_160: SIGNOFF OPEN sopron_fwp_160 (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
+
+The sign-off's figures equal r48's: setup +0.046 ns and hold +0.081 ns in
+every mode and corner at 6.25 ns, power 97.6 mW, static drop 5.04 mV,
+mutants 25 of 30 with the same five survivors, DRC 0 markers, LVS matched,
+faults 4 of 4, and the record item 20 of 20 against r48's recorded figures.
+lock is not applicable in the clone, which lies where the lock can't be
+reached, and the release script's lock item compared it in the checkout.
+
+The scripts gave r48's figures as well: the views within 0.372%, 0.468% and
+0.548% of the sign-off's timing at the slow, typical and fast corner, all
+eight chains shift, four-state passes on the final netlist, idle ratio
+10.3%, drop at 1.25 times the virus VDD 6.37 mV and VSS 6.25 mV, port
+registers within 226 ps (slow) and 129 ps (fast), macro lead 0.460 to
+0.773 ns (mean 0.609 ns), SRAM input slew margin +0.227 ns, and 72 pads
+equal to release 1.1's pinout. utilization-160 fails at 52.93% of the scan
+netlist, the listed row. released fails as described below.
 
 The released levels
 -------------------

@@ -19,17 +19,22 @@ Sopron-FWP-160, the same function on the same die with the core clock at
 Release 1.2 adds the level `sopron_fwp_160`, built by `make speed160` from
 release 1.1's RTL with `speed160/rtl.patch` on top (the patch leaves release
 1.1's sources byte for byte as released, and `make speed160-sources` applies
-it to a copy). Run r48 built it in the working checkout from the flow inputs of commit
-910cdf5 and signed it off with the configuration of 535cac8, which differ
-from 910cdf5's only in the sign-off's modes and rows (`runs/r48_speed160.rst`), after trial clock trees
-r43 to r47 of the retiming (`runs/r43_speed160_retiming.rst`). The release
-run of 1.2, `make signoff LEVEL=160` from a fresh clone of the closing commit,
-is r49.
+it to a copy). Run r48 built it in the working checkout with the RTL patch, constraints
+and flow settings of commit 910cdf5, which later commits keep, and signed it
+off with the configuration of 535cac8 (`runs/r48_speed160.rst`), after trial
+clock trees r43 to r47 of the retiming (`runs/r43_speed160_retiming.rst`). The release
+run, `make signoff LEVEL=160` from a fresh clone of commit af4c210, is r49
+(`runs/r49_release.rst`). The commits after af4c210 change the CI targets,
+the release script's check of the released files, records and documents,
+and none of the RTL, constraints, flow settings or sign-off configurations.
 
-r48's sign-off of the 160 part ends in SIGNOFF OPEN with only listed rows
-open, the same two as at the released levels:
+The 160 part is not signed off. Its release run r49 ends in SIGNOFF OPEN with
+only listed rows open, the same two as at the released levels, and repeats
+r48: the same final DEF apart from the clone's folder in net names, the same
+sign-off figures, and the record item 20 of 20 against r48's recorded
+figures:
 
-    sopron_fwp_160   SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, record
+    sopron_fwp_160   SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
 
 Timing holds at 160 MHz in every mode and corner: setup +0.046 ns (func,
 slow corner, the filter's input into g_tap[6].tap_triple[16]) and hold
@@ -37,7 +42,7 @@ slow corner, the filter's input into g_tap[6].tap_triple[16]) and hold
 adc_clk +0.759 ns, rpt_clk +0.133 ns, ring_clk +4.825 ns. DRC, LVS,
 equivalence with the retimed RTL's synthesis, the electrical, power and
 static drop checks, the locked bench, gatesim and all four faults passed
-(`runs/r48_speed160.rst`).
+(`runs/r48_speed160.rst`, `runs/r49_release.rst`).
 
 Open rows of `signoff/pending` for `sopron_fwp_160`, each with its figure:
 
@@ -310,8 +315,8 @@ was drawn again byte for byte from r35's and r39's databases.
 ## Targets and results
 
 The 160 part from run r48 (working checkout, the flow inputs of 910cdf5)
-beside release 1.1 from its release run r39. The release run of 1.2 (r49)
-builds the same code from a fresh clone.
+beside release 1.1 from its release run r39. The release run of 1.2, r49 on
+af4c210 from a fresh clone, gave each of these figures again.
 
 | Target | Limit | Sopron-FWP-160 (r48) | Release 1.1 (r39) |
 |---|---|---|---|
