@@ -73,7 +73,9 @@ and so failed on the new trial bench ``tb/gate_wake_tb.sv``::
 No other file among the RTL, the locked testbench files, model, cases,
 constraints, flow settings, ECO scripts, design descriptions and sign-off
 configurations of the released levels differs from 499c94e. The check now
-names the locked testbench files (commit 50731b2), and passes on HEAD. Of
+names the locked testbench files (commit 50731b2). It passes on HEAD, and
+it failed, as it must, in a scratch clone with one line added to
+rtl/fwp_sync.v and committed. Of
 the scripts that the released levels' faults call, ``scripts/write_views``
 changed (the environment variable VIEWS_MODES, with release 1.1's modes as
 the default). The released levels were not built again. Run r51 ran their
