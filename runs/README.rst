@@ -593,7 +593,7 @@ means before the clock tree, with estimated parasitics.
      - not run
    * - r52
      - 50731b2 and 61af3e8, fresh clones
-     - .ci/run with an empty HOME: stopped in the 160 placement on 50731b2, passed in 8 min 38 s on 61af3e8
+     - .ci/run with an empty HOME: stopped in the 160 placement on 50731b2, passed in 8 min 38 s on 61af3e8 and 7 min 28 s on c828052
      - not run
      - not run
      - not run

@@ -94,7 +94,7 @@ it stopped in the 160 placement, where the flow's makefile, run under the
 job server of ``make -j 4``, took the floorplan's SDC for missing. Commit
 61af3e8 runs the released levels' part first and the 160 part's bench and
 layout side by side, with the flow's stages one at a time, and CI then
-passed from a fresh clone in 8 min 38 s: lock and design of the three
+passed from a fresh clone in 8 min 38 s, and again on c828052 in 7 min 28 s: lock and design of the three
 levels, the 160 part's bench (17 of 17 items), coverage (lines 100%,
 branches 98.0%), mutants (open, the listed row) and the three gate wake
 trials, the 160 flow through placement with its flow check, floorplan check
