@@ -161,7 +161,10 @@ so `make eco` and `make eco1` build releases 1.0.1 and 1.1 as before.
   22 and 31 now name ECO 1's registers, so that they hold on release 1.1's
   RTL as on 1.0.1's (record r50).
 - `make signoff LEVEL=160` builds and judges the 160 part from a fresh clone
-  (`scripts/release160`), and `make ci` runs the three levels' lock and
+  (`scripts/release160`). Since the Makefile and three scripts that the
+  released levels read gained settings for the 160 part (their defaults are
+  release 1.1's), it also runs `make signoff` for the released levels beside
+  it and compares their summary with r39's. `make ci` runs the three levels' lock and
   design, the 160 part's bench with coverage, mutants and trials, its flow
   through placement with its checks, and each level's early sign-off.
 
@@ -453,7 +456,7 @@ contain; only its verdict SIGNOFF PASS counts as signed off.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make idle-ratio`, `make ir-maps` | idle over virus standard-cell power, and the static drop maps of VDD and VSS at both loads, on the latest database of the flow |
 | `make port-skew` | clock arrival at the port registers of the final layout, with the sign-off's slow and fast parasitics from `SIGNOFF_OUT` |
-| `make signoff` | builds HEAD in a fresh clone under `build/release/` to both levels' GDS (release 1.0.1 and ECO 1 on it), signs off each and runs the project's measurements on each, with a pass or fail for each in the clone's `build/checks/summary.txt`; `make signoff LEVEL=160` does the same for the 160 part (`scripts/release160`) |
+| `make signoff` | builds HEAD in a fresh clone under `build/release/` to both levels' GDS (release 1.0.1 and ECO 1 on it), signs off each and runs the project's measurements on each, with a pass or fail for each in the clone's `build/checks/summary.txt`; `make signoff LEVEL=160` does the same for the 160 part (`scripts/release160`), with `make signoff` of the released levels beside it and their summary compared with r39's (`runs/r39_summary.txt`) |
 | `make speed160-sources`, `make speed160-trial` | the 160 part's RTL (release 1.1's with `speed160/rtl.patch`) in `build/speed160/src/rtl`, and release 1.1's RTL at 6.25 ns through the clock tree (variant `speed160_trial`) |
 | `make speed160` | the 160 part to the GDS (variant `speed160`), then two timing repair rounds on the sign-off's extraction and the GDS again (variants `speed160_eco_1` and `speed160_eco`); `signoff/sopron_fwp_160.toml` judges `speed160_eco`. `make speed160-cts` and the other stage targets stop earlier |
 | `ODB=... SDC=... SLACK_LIMIT=1.0 openroad -exit speed160/timing_classes.tcl` | worst slack and failing endpoints of each path class on a clock tree's database, at the slow corner |
