@@ -440,7 +440,8 @@ Speed grade 160). The retiming was judged on trial clock trees at 6.25 ns
 with propagated clocks, scan flops, clock gates, OCV and uncertainty, timed
 at the slow corner with placement parasitics: run r43 on release 1.1's RTL
 and runs r44 to r47 on four rounds of the retimed RTL (record r43). Run r48
-built the 160 part in the working checkout, and run r49 is its release run.
+built the 160 part in the working checkout; runs r49 and r53 are release
+runs, and r53, on the closing commit, also built the released levels again.
 
 .. list-table::
    :header-rows: 1

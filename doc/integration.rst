@@ -36,10 +36,10 @@ the routed database of release 1.0.1 (see Release 1.1). It was built and
 signed off in run r37 in the working checkout and in run r39, its release
 run (``make signoff`` on commit 499c94e from a fresh clone), with the same
 figures. Release 1.2 adds Sopron-FWP-160 (see Speed grade 160), built and
-signed off in run r48 in the working checkout and in r49, its release run
-(``make signoff LEVEL=160``), with SIGNOFF OPEN on the same two rows. The
-figures in these notes are of release 1.0.1 unless they name r37, r39, r48
-or r49.
+signed off in run r48 in the working checkout and in r53, its release run
+(``make signoff LEVEL=160`` on commit 755c9e9), with SIGNOFF OPEN on the
+same two rows. The figures in these notes are of release 1.0.1 unless they
+name r37, r39, r48, r49 or r53.
 
 Release 1.1
 -----------

@@ -602,6 +602,39 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r53
+     - 755c9e9, fresh clones (make signoff LEVEL=160), release 1.2, sopron_fwp_160 with sopron_fwp and sopron_fwp_eco1 built again beside it
+     - as r49 for the 160 part, and as r39 for the released levels (same DEFs, sign-off figures and script logs), each SIGNOFF OPEN (mutants and routing open)
+     - +0.046 / 0
+     - +0.759
+     - +0.133
+     - +4.825
+     - +0.081 (fast)
+     - 0 (global route)
+     - 0 (router); kit deck: 0
+     - 727,897
+   * - r54
+     - r49's GDS of the 160 part
+     - stricter antenna deck: 0 markers, 16 min 47 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r55
+     - 755c9e9, scratch clone with wrong stage offsets
+     - the timeline rules of 7 and 22 on the 160 RTL, each stage offset one short: not proved, and failing from reset in step 10 or 46
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -624,7 +657,8 @@ r24_own_checks.rst, r25 and r27 in r25_release.rst, r26 in
 r26_mutant_proofs.rst, r28 to r34 in r31_release.rst, r35 to r38 in
 r35_eco1.rst, r39 to r42 in r39_release.rst, r43 to r47 in
 r43_speed160_retiming.rst, r48 in r48_speed160.rst, r49, r51 and r52 in
-r49_release.rst and r50 in r50_proofs.rst. The clock columns of r35,
+r49_release.rst, r50 in r50_proofs.rst, and r53 to r55 in
+r53_release.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.
 
@@ -635,4 +669,4 @@ r13_after_release.rst, r17_release.rst, r18_correlation.rst,
 r19_release.rst, r20_port_eco.rst, r21_release.rst, r23_release.rst,
 r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
 r31_release.rst, r35_eco1.rst, r39_release.rst, r43_speed160_retiming.rst,
-r48_speed160.rst, r49_release.rst, r50_proofs.rst.
+r48_speed160.rst, r49_release.rst, r50_proofs.rst, r53_release.rst.

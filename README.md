@@ -22,19 +22,29 @@ release 1.1's RTL with `speed160/rtl.patch` on top (the patch leaves release
 it to a copy). Run r48 built it in the working checkout with the RTL patch, constraints
 and flow settings of commit 910cdf5, which later commits keep, and signed it
 off with the configuration of 535cac8 (`runs/r48_speed160.rst`), after trial
-clock trees r43 to r47 of the retiming (`runs/r43_speed160_retiming.rst`). The release
-run, `make signoff LEVEL=160` from a fresh clone of commit af4c210, is r49
-(`runs/r49_release.rst`). The commits after af4c210 change the CI targets,
-the release script's check of the released files, records and documents,
-and none of the RTL, constraints, flow settings or sign-off configurations.
+clock trees r43 to r47 of the retiming (`runs/r43_speed160_retiming.rst`).
+Release 1.2 is commit 755c9e9; the commits after it change only records and
+documents. Its release run is r53 (`runs/r53_release.rst`),
+`make signoff LEVEL=160` from fresh clones of 755c9e9 into empty build
+folders, 2 h 54 min: it built and judged the 160 part and, beside it,
+built and judged releases 1.0.1 and 1.1 again, since the Makefile and three
+scripts that they read changed (by settings whose defaults are release
+1.1's). An earlier release run, r49 on af4c210 (`runs/r49_release.rst`),
+gave the same 160 part but did not build the released levels again.
 
-The 160 part is not signed off. Its release run r49 ends in SIGNOFF OPEN with
-only listed rows open, the same two as at the released levels, and repeats
-r48: the same final DEF apart from the clone's folder in net names, the same
-sign-off figures, and the record item 20 of 20 against r48's recorded
+The 160 part is not signed off. r53 ends in SIGNOFF OPEN with only listed
+rows open, the same two as at the released levels, and repeats r48 and r49:
+the same final DEF apart from the clone's folder in net names, the same
+sign-off figures, and the record item 20 of 20 against the recorded
 figures:
 
     sopron_fwp_160   SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
+
+The released levels, built again in r53, repeat r39: the same final DEFs
+of the base, its ECO rounds and ECO 1, the same sign-off figures and
+verdicts (below, under Release 1.1), the same logs of every script and the
+same drop maps byte for byte, and a release summary equal to r39's
+(`runs/r39_summary.txt`).
 
 Timing holds at 160 MHz in every mode and corner: setup +0.046 ns (func,
 slow corner, the filter's input into g_tap[6].tap_triple[16]) and hold
@@ -42,7 +52,7 @@ slow corner, the filter's input into g_tap[6].tap_triple[16]) and hold
 adc_clk +0.759 ns, rpt_clk +0.133 ns, ring_clk +4.825 ns. DRC, LVS,
 equivalence with the retimed RTL's synthesis, the electrical, power and
 static drop checks, the locked bench, gatesim and all four faults passed
-(`runs/r48_speed160.rst`, `runs/r49_release.rst`).
+(`runs/r48_speed160.rst`, `runs/r53_release.rst`).
 
 Open rows of `signoff/pending` for `sopron_fwp_160`, each with its figure:
 
@@ -51,9 +61,10 @@ Open rows of `signoff/pending` for `sopron_fwp_160`, each with its figure:
   are the released levels' 6, 22, 8, 13 and 7; none lies in the retimed
   arithmetic. The project's proofs (record r50) prove 6 and 13 on the 160
   RTL, while 7 and 22 stay undecided under the assumed spacing of finished
-  frames and 8 on its comparison time-out, as at the released levels;
-- the routing item's `tool:` row, seen again on this level: the 52 signal
-  pins on the bond pads count as nets above Metal5, and
+  frames and 8 on its comparison time-out, as at the released levels.
+  Tried again with signoff 1.6d in r53, with the same figure and survivors;
+- the routing item's `tool:` row, seen again on this level in r48, r49 and
+  r53: the 52 signal pins on the bond pads count as nets above Metal5, and
   `scripts/signal_layers` finds no routed wire above Metal5;
 - `utilization-160`: the utilization script reads 52.93% for the scan
   netlist at the floorplan, over the 52% target (51.98% for release 1.0.1),
@@ -188,9 +199,8 @@ Release 1.2 keeps the known limits of 1.1 and 1.0.1 below, and adds these:
   ECO level's bench or the base flow's placement (each runs in `make
   signoff`). The RTL, testbench, model, cases, constraints, flow settings,
   ECO scripts and sign-off configurations of the released levels are
-  unchanged since 499c94e. Of the scripts that their faults call, only
-  `scripts/write_views` changed, by that variable; the released levels were
-  not built again in release 1.2's run.
+  unchanged since 499c94e, and release 1.2's run r53 built both released
+  levels again with the changed Makefile and scripts, which repeated r39.
 
 ## Release notes, 1.1
 
@@ -318,8 +328,9 @@ was drawn again byte for byte from r35's and r39's databases.
 ## Targets and results
 
 The 160 part from run r48 (working checkout, the flow inputs of 910cdf5)
-beside release 1.1 from its release run r39. The release run of 1.2, r49 on
-af4c210 from a fresh clone, gave each of these figures again.
+beside release 1.1 from its release run r39. The release runs of 1.2, r49 on
+af4c210 and r53 on 755c9e9, each from a fresh clone, gave each of these
+figures again, and r53 gave release 1.1's column again.
 
 | Target | Limit | Sopron-FWP-160 (r48) | Release 1.1 (r39) |
 |---|---|---|---|
@@ -387,6 +398,11 @@ repair (+0.150 ns), and the ECO rounds added port clock buffers and 49 hold
 buffers. The flow's own final report still reads about 0.26 ns optimistic,
 since it times the slow corner with the typical extraction.
 
+The records of release 1.2 are `runs/r53_release.rst` (its release run,
+with the stricter antenna deck on the 160 part's GDS r54 and the timeline
+rules of 7 and 22 on the 160 RTL with wrong stage offsets r55),
+`runs/r50_proofs.rst`, `runs/r49_release.rst` (with r51 and r52),
+`runs/r48_speed160.rst` and `runs/r43_speed160_retiming.rst` (r43 to r47).
 The records are `runs/r39_release.rst` (the release run of 1.1, with the
 stricter antenna deck on the ECO's GDS r40, the mutant proofs on the patched
 RTL r41 and CI r42), `runs/r35_eco1.rst` (ECO 1: r35 to r38),
