@@ -635,6 +635,17 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r56
+     - 4508882, fresh clone
+     - .ci/run with an empty HOME: passed in 7 min 17 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -657,7 +668,7 @@ r24_own_checks.rst, r25 and r27 in r25_release.rst, r26 in
 r26_mutant_proofs.rst, r28 to r34 in r31_release.rst, r35 to r38 in
 r35_eco1.rst, r39 to r42 in r39_release.rst, r43 to r47 in
 r43_speed160_retiming.rst, r48 in r48_speed160.rst, r49, r51 and r52 in
-r49_release.rst, r50 in r50_proofs.rst, and r53 to r55 in
+r49_release.rst, r50 in r50_proofs.rst, and r53 to r56 in
 r53_release.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.

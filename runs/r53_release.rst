@@ -147,3 +147,13 @@ from reset (sby bmc):
 
 With the right offsets the rules prove on the 160 RTL (record r50), so each
 prove script's timeline step tells the two apart.
+
+r56: CI from a fresh clone of 4508882
+-------------------------------------
+
+``.ci/run`` ran in a fresh clone of commit 4508882 (the records of r53 to
+r55 on top of 755c9e9) with an empty HOME and an empty build folder, and
+passed in 7 min 17 s: lock and design of the three levels, the 160 part's
+bench with coverage and mutants (the listed open row), its gate wake
+trials, its flow through placement with the flow and floorplan checks and
+the scan shift of all eight chains, and the early sign-off of each level.

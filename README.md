@@ -44,7 +44,9 @@ The released levels, built again in r53, repeat r39: the same final DEFs
 of the base, its ECO rounds and ECO 1, the same sign-off figures and
 verdicts (below, under Release 1.1), the same logs of every script and the
 same drop maps byte for byte, and a release summary equal to r39's
-(`runs/r39_summary.txt`).
+(`runs/r39_summary.txt`). CI (`.ci/run`, the test command `make ci`) passed
+from a fresh clone of the records commit 4508882 with an empty HOME in 7
+min 17 s (r56).
 
 Timing holds at 160 MHz in every mode and corner: setup +0.046 ns (func,
 slow corner, the filter's input into g_tap[6].tap_triple[16]) and hold
@@ -400,7 +402,7 @@ since it times the slow corner with the typical extraction.
 
 The records of release 1.2 are `runs/r53_release.rst` (its release run,
 with the stricter antenna deck on the 160 part's GDS r54 and the timeline
-rules of 7 and 22 on the 160 RTL with wrong stage offsets r55),
+rules of 7 and 22 on the 160 RTL with wrong stage offsets r55, and CI r56),
 `runs/r50_proofs.rst`, `runs/r49_release.rst` (with r51 and r52),
 `runs/r48_speed160.rst` and `runs/r43_speed160_retiming.rst` (r43 to r47).
 The records are `runs/r39_release.rst` (the release run of 1.1, with the
