@@ -117,6 +117,13 @@ part's ``6_final.gds`` of r49, whose DEF r53 repeats (above). It found 0
 markers in its 31 rule categories, in 16 min 47 s at 2.5 GB, beside r53.
 The deck was seen to judge the ratios on r25's GDS in r30.
 
+r53's ``6_final.gds`` of the 160 part equals r49's record by record, apart
+from the time stamps of the library and its cells and four text labels
+that carry the clone's folder (16 bytes longer); a one-off comparison of
+the GDS records, not committed, read this (8,919,235 records each), and
+reported a difference when the folder name was left in. The deck's result
+therefore holds for r53's GDS as well.
+
 r55: the timeline rules of 7 and 22 on the 160 RTL with wrong offsets
 ---------------------------------------------------------------------
 
