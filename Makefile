@@ -213,7 +213,7 @@ check-flow: place
 clean-flow:
 	rm -rf $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports $(WORK_HOME)/results
 
-# continuous integration: lock and design of the three levels, the 160 part's
+# continuous integration: lock and design of the four levels, the 160 part's
 # bench with coverage, mutants and the gate wake trials, its flow through
 # placement with its checks and scan shift, and the early sign-off of each
 # level. The released levels are placed only by make signoff, so their
@@ -238,6 +238,7 @@ ci:
 	$(MAKE) ci-function ci-early ci-eco1-early
 	$(MAKE) speed160-sources
 	$(MAKE) -j 2 ci-speed160-function ci-speed160-layout
+	$(MAKE) ci-spare160
 
 # the project's own proofs of the mutant survivors, and each proof on a
 # mutant that reaches a pin, which it must fail to prove
@@ -300,7 +301,9 @@ pinout:
 # the measurements above, with a summary of every item in its build/checks
 .PHONY: signoff
 
-# LEVEL=160 builds and signs off the speed grade 160 part instead
+# LEVEL=160 builds and signs off the speed grade 160 part instead, and
+# LEVEL=160s the 160 part with spare cells (release 1.3)
 signoff:
-	$(if $(filter 160,$(LEVEL)),scripts/release160,scripts/release)
+	$(if $(filter 160s,$(LEVEL)),scripts/release160s,$(if $(filter 160,$(LEVEL)),scripts/release160,scripts/release))
 include speed160/rules.mk
+include spare160/rules.mk

@@ -491,3 +491,70 @@ runs, and r53, on the closing commit, also built the released levels again.
        propagated clocks.
      - Record r43: the worst slack and count of failing endpoints of each
        class on release 1.1's RTL and after each round.
+
+Findings on the spare cells
+---------------------------
+
+Release 1.3 adds spare cells to the 160 part by a placement ECO on release
+1.2's final database (the specification, section Spare cells). Run r59 made
+the spare stage and the level's sign-off in the working checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 25 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The scan shift script counts every scan flop in the netlist and fails
+       unless the count equals the flops on the chains, so the spare flops,
+       on no chain, would fail it.
+     - high
+     - The spares share the prefix ``spare_``; ``scripts/scan_shift_sim``
+       leaves it out of its count and says how many it left out, and the
+       spare map checks that every spare flop is on no chain with its scan
+       inputs tied.
+     - ``scripts/scan_shift_sim`` on the spare database: all eight chains
+       shift with release 1.2's 690 or 691 flops each, 59 spare flops left
+       out (r59). The spare map's chain and tie checks (r59), and its fault
+       spare_input_untied.
+   * - SP-2
+     - The release's ECO rounds repair to a 0.10 ns margin and add hold
+       cells and diodes on start nets, which the frozen netlist and the
+       cells-added goal forbid; and the incremental router moves neighbouring
+       wires and clock trunks, while release 1.2 has 46 ps of setup and
+       81 ps of hold to spare.
+     - high
+     - Only the tie nets are routed, in a scratch session with every start
+       net held as special wiring (``spare160/route_nets.py``), and their
+       wiring is copied into the database (``spare160/splice.py``). No
+       repair or antenna round runs. The spares go only where no start
+       Metal2 wire crosses a column under a routed pin, so that the router
+       reaches every pin without touching a start wire. A negative slack
+       would move clusters.
+     - ``scripts/compare_wiring`` between release 1.2's final DEF and the
+       spare level's: no start net rewired (r59), and its fault
+       start_net_rerouted, in which one start net is routed again, fails
+       it. The level's setup and hold beside r53's (r59, release record).
+   * - SP-3
+     - A used spare flop joined to the nearest clock leaf would break the
+       kit's fanout limit of 8, which the tree's leaves of 8 reach, and a
+       metal-only fix can add no clock buffer.
+     - medium
+     - The spare map names, for each cluster, the nearest clock leaf, reset
+       and scan-enable nets with fewer than 8 loads and their distance, and
+       fails if one lies farther than 250 um. Points in the die's empty
+       corners move toward the logic for that.
+     - ``scripts/spare_map.py`` on the final database (r59).
+   * - SP-4
+     - A fix most often needs hold delay cells, fanout buffers and antenna
+       diodes as well as logic (ECO 1 added 22 hold delay cells and 36
+       fanout buffers), and a metal-only fix can place nothing.
+     - medium
+     - Each cluster has two hold delay cells, two size-4 buffers and an
+       antenna diode beside its logic.
+     - The spare map's completeness check (every cluster's 24 cells), and
+       its fault cluster_removed.

@@ -89,6 +89,24 @@ The part reads back the value written to THRESHOLD_MIN, as release 1.1 does.
 ID reads the same value on both parts, so the registers do not tell them
 apart, and the part is known from its marking.
 
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 is the 160 part with spare cells (level ``sopron_fwp_160s``):
+59 clusters of 16 spare cells and their tie cells, spread over the core, so
+that a later functional fix can be made in metal and vias alone (the
+specification, section Spare cells). Nothing changes for the board: the
+pinout, pad cells, register map, reset values, clocks, timing budgets and
+supplies are release 1.2's, and so are every functional cell and wire.
+
+The ECO team receives the spare map (``spare_map.txt`` among the spare
+level's hand-off views): for each cluster its grid point, centre, cells with
+their instance names and places, and tie nets, and the nearest clock leaf,
+reset and scan-enable nets that have a load to spare, with their distance.
+A fix cuts a spare's inputs from its tie net and joins them and its output
+in metal; a spare flop joins one of those nets. The spares add leakage
+alone, since none switches.
+
 Supplies
 --------
 
@@ -623,6 +641,10 @@ places.
    * - SDC for each mode (func, shift, capture)
      - The constraints under which the sign-off timed the die, read with the
        netlist and the SPEF of a corner.
+   * - Spare map (``spare_map.txt``, release 1.3 only)
+     - A later fix in metal and vias: every spare cluster with its cells,
+       instance names, places and tie nets, and the nets with a load to
+       spare nearest to it.
 
 The port budgets in the SDC are those of the table in Clocks and board
 timing. A board analysis that replaces them by its own delays must keep the

@@ -677,6 +677,143 @@ last-record trial of ``tb/gate_wake_tb.sv``, whose last echo is channel 3's
 bin 510, takes 2,067 cycles (12.9 us), both within the 2,200-cycle budget.
 Each record still leaves within the testbench's 64 cycles of its bin.
 
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 adds spare cells to Sopron-FWP-160 so that a later functional
+fix can be made in metal and vias alone. Function, register map, timing
+limits, pads and outline are release 1.2's, and no cell other than filler,
+and no wire, of release 1.2's layout changes. The spares are added by a
+placement ECO on release 1.2's final routed database (``make spare160``),
+and the result is the level ``sopron_fwp_160s``.
+
+Clusters
+~~~~~~~~
+
+The spares stand in clusters. Each cluster holds the same cells, all named
+``spare_cNN_CELL_K`` (cluster number, cell without the kit's prefix, copy),
+with tie nets ``spare_cNN_lo_K`` and ``spare_cNN_hi_K``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+     - Purpose
+   * - sg13g2_sdfrbpq_1 (the scan flop with reset that scan insertion uses)
+     - 1
+     - low (D, SCD, SCE, CLK, RESET_B)
+     - a state bit, which can be stitched into a chain
+   * - sg13g2_nand2_1
+     - 2
+     - low
+     - gating and decode
+   * - sg13g2_nor2_1
+     - 2
+     - high
+     - gating and decode
+   * - sg13g2_inv_2
+     - 2
+     - low
+     - polarity
+   * - sg13g2_a21oi_1
+     - 1
+     - low
+     - and-or term
+   * - sg13g2_o21ai_1
+     - 1
+     - high
+     - or-and term
+   * - sg13g2_mux2_1
+     - 1
+     - low
+     - a select or a held value
+   * - sg13g2_xor2_1
+     - 1
+     - low
+     - a compare bit
+   * - sg13g2_buf_4
+     - 2
+     - low
+     - a long new net, or a new load on a full net
+   * - sg13g2_dlygate4sd3_1
+     - 2
+     - low
+     - hold on a short new path at the fast corner
+   * - sg13g2_antennanp
+     - 1
+     - low
+     - a long new net on Metal4 or Metal5
+   * - sg13g2_tielo
+     - 6
+     - (drives 24 inputs)
+     - the cluster's low inputs, at most four each
+   * - sg13g2_tiehi
+     - 2
+     - (drives 7 inputs)
+     - the cluster's high inputs, at most four each
+
+A cluster thus has 16 spare cells and 8 tie cells, 283 um2. Every spare
+input is tied and every spare output is left open, so no spare switches or
+draws more than leakage. The tie values turn off the series stack of each
+gate: the pull-down pair of the nand2 and a21oi with their inputs low, the
+pull-up pair of the nor2 and o21ai with their inputs high; the other cells
+are tied low. Both values stand in every cluster, so a fix finds a constant
+0 and a constant 1 beside it. Each tie cell drives at most four inputs, so
+that a fix cuts one short branch.
+
+The spare flop has its clock held low, its reset held (RESET_B low), and its
+D and scan inputs low. Its output is 0 from power-up on, whatever the reset
+pin does, and it is on no scan chain: the eight chains keep release 1.2's 690
+or 691 flops, and scripts that count chain flops leave the prefix ``spare_``
+out.
+
+Grid and count
+~~~~~~~~~~~~~~
+
+Cluster points lie on a grid of 9 x 9 points at 200 um pitch, centred on the
+core, from (419.68, 419.05) um. Of the 81 points, 41 fall on free rows and
+are kept, and 40 fall on a macro or its halo (20 um at the ends, 40 um at the
+back and 3.5 um on the channel side of each bank macro, with 10 um of margin).
+Of those 40, 21 are dropped, since every register still lies within 250 um
+(Manhattan) of a cluster, and 19 are moved to the nearest free rows outside
+the halos: into the channels between facing macros, the strips between the
+macros and the core's edge, and the gaps between the banks. Two of the moved
+points lay within 100 um of each other and are merged into one. Two kept
+points in the die's empty northern corners lay more than 150 um from any
+register; they move toward the nearest register, so that their clusters have
+clock, reset and scan-enable nets within reach. A cluster that finds no room
+around its point shifts its point by 40 um (ten clusters, run r59).
+
+The result is 59 clusters: 944 spare cells and 472 tie cells, 1,416 cells
+and 16,700 um2 in all, 0.56% of the core. By cell: 59 each of sdfrbpq_1,
+a21oi_1, o21ai_1, mux2_1, xor2_1 and antennanp, and 118 each of nand2_1,
+nor2_1, inv_2, buf_4 and dlygate4sd3_1. The count is the spare map's
+(``build/views_160s/spare_map.txt``, a hand-off view), which lists each
+cluster's point, centre, cells with their places and tie nets.
+
+Every cell of a cluster lies within 40 um of its point, on free sites where
+no Metal2 wire of release 1.2 crosses a site column under a pin that is
+routed (each spare input and each tie output). Only the tie nets are routed.
+Every register of the die lies within 250 um of a cluster.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix in metal and vias may change only the wiring: it cuts a spare's
+inputs from their tie net (the tie cell keeps its other loads), joins them
+to functional nets, and joins the spare's output to the load that it takes
+over, whose old driver is then cut. Nets that it does not touch keep their
+wiring. For each cluster the spare map names the nearest clock leaf net, reset
+net and scan-enable net that have a load to spare, that is fewer than 8 loads
+(the kit's fanout limit binds the clock tree too, which is built with leaves
+of 8 at most), with their distance. A spare flop that a fix uses joins its
+clock pin to such a leaf net of the clock of its neighbours, its RESET_B to
+such a reset net, and, if it must be tested, its SCE to such a scan-enable
+net and its SCD and Q into a chain in metal. Every cluster has all three
+within 250 um.
+
 Floorplan
 ---------
 

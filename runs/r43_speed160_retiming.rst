@@ -143,7 +143,11 @@ because placement spread tap 9's registers over 460 x 580 um, against
 the partial sum, a carry chain, although the flow maps adders with a
 Kogge-Stone carry unit. A synthesis of r45's RTL for 2.5, 3.5 and 6.25 ns
 gave the same netlist: the flow's ABC script has no delay target, and its
-area recovery turns every wide add into a carry chain.
+area recovery turns every wide add into a carry chain. (Corrected in release
+1.3: the flow passes the period to ABC with either script, and the 160 part
+uses the area script, ``ABC_AREA = 1`` in ``flow/config.mk``, which maps
+under that period before recovering area; the same netlist at the three
+periods stands as observed. Record r57 tries the speed script.)
 
 r46 therefore carried the filter's partial sums as a sum and a carry word,
 so that no carry runs along a tap, and added the divider in two halves with

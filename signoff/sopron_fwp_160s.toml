@@ -1,0 +1,239 @@
+include = ["signoff/sopron_fwp_160s.limits.toml"]
+design = "speed160/sopron_fwp_160.json"
+patience = 2
+
+# release 1.3: the 160 part with spare cells, added by the spare stage
+# (make spare160) on the final database of sopron_fwp_160. The RTL, the
+# bench and the synthesized netlist are the 160 part's.
+[vars]
+variant = "speed160_spare"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/sopron_fwp/speed160/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/sopron_fwp/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/sopron_fwp/$variant/6_final.gds"
+
+[[extra_bench]]
+top = "gate_wake_tb"
+files = ["tb/gate_wake_tb.sv"]
+plusargs = ["+test=idle_frame_end", "+test=ring_gated_write", "+test=last_record"]
+
+# Nothing of release 1.2's layout changes but fillers: the spare cells, their
+# tie cells and tie nets share the prefix spare_, and are the only exception.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+except = ["spare_*"]
+reason = "Release 1.3 adds spare cells to release 1.2's routed layout so that a later fix can be made in metal and vias alone; the spares, their tie cells and tie nets (prefix spare_) are new, and every other cell, net and pin stays as released."
+
+# the spare map's count: 59 clusters of 16 spare cells and 8 tie cells,
+# 1,416 cells (the sign-off's cells_added leaves out the 59 antenna diodes)
+[[goal]]
+figure = "cells_added"
+max = 1416
+
+# only the spare map's 472 tie nets are routed
+[[goal]]
+figure = "nets_rerouted"
+max = 472
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# faults of the spare level
+
+[[fault]]
+name = "start_cell_moved"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/move_spare_start_cell.py build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb"
+fails = "frozen"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb",
+  "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.odb",
+]
+
+[[fault]]
+name = "spare_output_joined"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/join_spare_output.py build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb"
+fails = "structure"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb",
+  "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.odb",
+]
+
+[[fault]]
+name = "cluster_removed"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/remove_cluster.py build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb"
+command = "openroad -exit -no_init -python scripts/spare_map.py build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb build/flow/reports/ihp-sg13g2/sopron_fwp/speed160/3_scan_chains.rpt build/fault_spare_map.txt"
+says = "FAIL cluster c00 is not complete"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb",
+  "build/flow/reports/ihp-sg13g2/sopron_fwp/speed160/3_scan_chains.rpt",
+]
+
+[[fault]]
+name = "spare_input_untied"
+build = "openroad -exit -no_init -threads 1 -python tests/faults/untie_spare_input.py build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb"
+command = "openroad -exit -no_init -python scripts/spare_map.py build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb build/flow/reports/ihp-sg13g2/sopron_fwp/speed160/3_scan_chains.rpt build/fault_spare_map.txt"
+says = "FAIL spare_c00_nand2_1_0/A is not tied by a tie cell of its cluster"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb",
+  "build/flow/reports/ihp-sg13g2/sopron_fwp/speed160/3_scan_chains.rpt",
+]
+
+[[fault]]
+name = "start_net_rerouted"
+build = "tests/faults/reroute_start_net.sh build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb"
+command = "scripts/compare_wiring build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.def build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb build/fault_wiring"
+says = "changed: net9953"
+needs = [
+  "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_spare/6_final.odb",
+  "build/flow/results/ihp-sg13g2/sopron_fwp/speed160_eco/6_final.def",
+]
+
+# The structure check flags nothing of the spares (run r59): their outputs
+# are open, and no [[allow]] is listed for them.
+
+# The die, its pads, corners, macros and crossings are the 160 part's, whose
+# configuration stays as released in 1.2, so its table is repeated here.
+# modes
+
+[[mode]]
+name = "func"
+sdc = ["speed160/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["speed160/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["speed160/capture.sdc"]
+
+# corners, with the pad ring's views
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# board load on the output pads
+
+[[timing.macro_pin]]
+name = [
+  "u_pad_ring_out/pad",
+  "u_pad_rpt_clk/pad",
+  "u_pad_rpt_data_0/pad",
+  "u_pad_rpt_data_1/pad",
+  "u_pad_rpt_data_2/pad",
+  "u_pad_rpt_data_3/pad",
+  "u_pad_rpt_data_4/pad",
+  "u_pad_rpt_data_5/pad",
+  "u_pad_rpt_data_6/pad",
+  "u_pad_rpt_data_7/pad",
+  "u_pad_rpt_valid/pad",
+]
+reason = "The 10 pF board load on every output exceeds the max_capacitance of sg13g2_IOPadOut30mA at every corner (2.63 pF slow, 4.53 pF typical, 9.69 pF fast). Its tables give the pad a slew at 10 pF of 2.44 ns rising and 2.54 ns falling at the slow corner, 1.62 and 1.67 ns at the typical corner and 1.18 and 1.22 ns at the fast corner, against the library's 1.2 ns limit, so only the fast rising edge meets it. The delay and slew tables reach 30 pF, so these pins are held to the range of their tables."
+
+# clock domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n clears every flop asynchronously and is released in each clock branch through its own fwp_sync."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "With test_mode high rst_n drives every clear directly, past the release synchronizers, so that no synchronizer or soft reset bit can clear a flop during a shift."
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.g_channel[*].u_sample_fifo.wr_gray",
+  "u_core.g_channel[*].u_sample_fifo.rd_gray",
+  "u_core.g_channel[*].u_sample_fifo.wr_*[3]",
+  "u_core.g_channel[*].u_sample_fifo.rd_*[3]",
+  "u_core.u_report_fifo.wr_gray",
+  "u_core.u_report_fifo.rd_gray",
+  "u_core.u_report_fifo.wr_*[8]",
+  "u_core.u_report_fifo.rd_*[8]",
+]
+reason = "Gray-coded FIFO pointers change one bit per write or read and pass a two-stage fwp_sync into the other side. The top Gray bit equals the top bit of the binary count, and synthesis may keep that register under either name."
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.g_channel[*].u_sample_fifo.wr_request",
+  "u_core.g_channel[*].u_sample_fifo.wr_acknowledge",
+  "u_core.g_channel[*].u_sample_fifo.rd_request",
+  "u_core.g_channel[*].u_sample_fifo.rd_acknowledge",
+  "u_core.u_report_fifo.wr_request",
+  "u_core.u_report_fifo.wr_acknowledge",
+  "u_core.u_report_fifo.rd_request",
+  "u_core.u_report_fifo.rd_acknowledge",
+]
+reason = "The FIFO reset handshake runs on levels that are held until the other side has answered through its fwp_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.request_toggle", "u_core.u_ring.answer_toggle"]
+reason = "A ring access and its answer are each signalled by one toggle, held for the whole access and taken through fwp_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_channel[0].u_capture.late_gray"]
+reason = "LATE_STROBES is a Gray-coded counter on the capture clock, so one bit changes per count, and the register file reads it through fwp_sync."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_registers.control[1]"]
+reason = "The ADC soft reset bit is a level set and cleared over the ring, held for at least one ring frame, and reaches each adc_clk branch through fwp_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_channel[*].u_sample_fifo.storage"]
+reason = "A sample FIFO entry is written before the write pointer that covers it passes the pointer synchronizer, so the word is stable whenever the read side selects it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.write_flag", "u_core.u_ring.address", "u_core.u_ring.data", "u_core.u_ring.read_hold"]
+reason = "The access fields of a ring request and the read data of its answer stay unchanged from before their toggle is sent until after it has been seen on the other side."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "scan_en and test_mode are static within each mode, low in functional operation and set by the tester for each shift or capture, and every mode holds them by case analysis."
+
+# scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["adc_ch0", "rpt_data"]
+stage = "layout"
+reason = "Scan flops, chains and lockup latches are added by the layout flow, so the netlists are compared with scan_en and test_mode held low as in functional operation. The chains take scan data in from the adc_ch0 pads, and rpt_data passes through a multiplexer on test_mode that selects the chain tails in test mode."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (sg13g2_dllrq_1) join two clock trees on a scan chain. Each is transparent while the clock of the register before it is low, so the register after it takes the bit half a cycle later whatever the skew between the trees. Their reset is tied high, and in functional operation they feed only scan inputs."
+
+# power and static drop over the power virus window alone, which the bench
+# run prints as FIGURE lines; the whole run includes its reset, the ring
+# setup and the frames before the window
+[power]
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"

@@ -190,9 +190,13 @@ Release 1.2 keeps the known limits of 1.1 and 1.0.1 below, and adds these:
 - the macros' clock lead is designed at 0.6 ns, above the 0.3 ns first
   planned, because the read path needs it at 6.25 ns (the specification,
   section Speed grade 160); the writes into the macros keep +0.469 ns;
-- the flow's ABC script has no delay target, so the RTL holds the structure
-  of every wide add (carry save, or carry select kept apart by `keep`), and
-  an add written plainly in later changes would come out as a carry chain;
+- the 160 part is synthesized with the flow's area script (`ABC_AREA = 1`
+  in `flow/config.mk`, the base part's setting), which maps under the period
+  and then recovers area; r45's RTL gave the same netlist at 2.5, 3.5 and
+  6.25 ns, so the RTL holds the structure of every wide add (carry save, or
+  carry select kept apart by `keep`), and an add written plainly in later
+  changes would come out as a carry chain (corrected in release 1.3, which
+  records one trial of the speed script, r57);
 - utilization is 52.93% of the scan netlist, over the 52% target, in the
   die and core outline of release 1.1;
 - `scripts/activity`, `scripts/power_setup.tcl` and `scripts/write_views`
