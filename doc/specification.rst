@@ -781,9 +781,10 @@ Of those 40, 21 are dropped, since every register still lies within 250 um
 the halos: into the channels between facing macros, the strips between the
 macros and the core's edge, and the gaps between the banks. Two of the moved
 points lay within 100 um of each other and are merged into one. Two kept
-points in the die's empty northern corners lay more than 150 um from any
-register; they move toward the nearest register, so that their clusters have
-clock, reset and scan-enable nets within reach. A cluster that finds no room
+points on the core's northern edge, above the western banks and above the
+eastern logic, lay more than 150 um from any register (250.9 and 160.8 um);
+they move toward the nearest register until one lies within 150 um, so that
+their clusters have clock, reset and scan-enable nets within reach. A cluster that finds no room
 around its point shifts its point by 40 um (ten clusters, run r59).
 
 The result is 59 clusters: 944 spare cells and 472 tie cells, 1,416 cells

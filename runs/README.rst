@@ -646,6 +646,61 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r57
+     - b934771's flow inputs, working checkout, ABC_AREA = 0
+     - the 160 RTL with the flow's speed script through the trial clock tree: every class passes, 31,167 cells and 546,710 um2 at the floorplan
+     - +0.152 (repair after the tree)
+     - not run
+     - not run
+     - not run
+     - not judged
+     - not run
+     - not run
+     - 746,718 (clock tree)
+   * - r58
+     - 56013fb's formal/offsets, working checkout
+     - make proofs-offsets: the timeline rules of 7 and 22 with either offset one stage short do not prove on the 160 RTL; the target fails on release 1.1's RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r59
+     - 9d7bdcc, working checkout, on release 1.2's database
+     - make spare160: 59 clusters, 472 tie nets routed, no start net rewired; spare map and scripts pass; sign-off of sopron_fwp_160s (see r59_spare_stage.rst)
+     - +0.046 / 0
+     - +0.759
+     - +0.133
+     - +4.825
+     - +0.081 (fast)
+     - not run (tie nets only)
+     - 0 (router); kit deck: 0
+     - 744,597
+   * - r61
+     - 9d7bdcc, fresh clone
+     - .ci/run with an empty HOME: passed in 14 min, beside r59 and r60
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r60
+     - 9d7bdcc, fresh clones (make signoff LEVEL=160s)
+     - started 18:52 UTC, not ended when this was written
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -668,8 +723,9 @@ r24_own_checks.rst, r25 and r27 in r25_release.rst, r26 in
 r26_mutant_proofs.rst, r28 to r34 in r31_release.rst, r35 to r38 in
 r35_eco1.rst, r39 to r42 in r39_release.rst, r43 to r47 in
 r43_speed160_retiming.rst, r48 in r48_speed160.rst, r49, r51 and r52 in
-r49_release.rst, r50 in r50_proofs.rst, and r53 to r56 in
-r53_release.rst. The clock columns of r35,
+r49_release.rst, r50 in r50_proofs.rst, r53 to r56 in
+r53_release.rst, r57 in r57_abc_speed.rst, r58 in r58_offsets.rst and r59 in
+r59_spare_stage.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.
 
@@ -680,4 +736,8 @@ r13_after_release.rst, r17_release.rst, r18_correlation.rst,
 r19_release.rst, r20_port_eco.rst, r21_release.rst, r23_release.rst,
 r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
 r31_release.rst, r35_eco1.rst, r39_release.rst, r43_speed160_retiming.rst,
-r48_speed160.rst, r49_release.rst, r50_proofs.rst, r53_release.rst.
+r48_speed160.rst, r49_release.rst, r50_proofs.rst, r53_release.rst,
+r57_abc_speed.rst, r58_offsets.rst, r59_spare_stage.rst. runs/r53_summary.txt
+holds r53's summary of the 160 part, which scripts/release160s compares with
+a new build's, and r59_spares.png is the spare level's layout picture, the
+clusters in red.

@@ -11,8 +11,71 @@ register, THRESHOLD_MIN, by ECO on the routed database of release 1.0.1; its
 layout is the sign-off level `sopron_fwp_eco1`. Release 1.2 adds
 Sopron-FWP-160, the same function on the same die with the core clock at
 160 MHz, laid out afresh from retimed RTL as the level `sopron_fwp_160`.
+Release 1.3 adds spare cells to that part by a placement ECO on its routed
+database, as the level `sopron_fwp_160s`, so that a later fix can be made in
+metal and vias alone.
 
 ## Release status
+
+### Release 1.3 (open)
+
+Release 1.3 adds 59 clusters of spare cells to the 160 part, the level
+`sopron_fwp_160s`, built by `make spare160` on release 1.2's final database
+(the specification, section Spare cells). Its code is commit 9d7bdcc. Its
+release run r60, `make signoff LEVEL=160s` from fresh clones of 9d7bdcc
+(`scripts/release160s`, which also builds and judges the 160 part and the
+released levels again beside it, since the Makefile and
+`scripts/scan_shift_sim` changed), started at 18:52 UTC and had not ended
+when this landed, so release 1.3 is not closed and none of its figures
+comes from a release run yet. The figures below are run r59's: the spare
+stage, the spare map, the project's scripts and the level's sign-off in the
+working checkout on release 1.2's database (`runs/r59_spare_stage.rst`).
+
+The spare level is not signed off. r59's sign-off in the working checkout
+ended in SIGNOFF FAIL, on its record item alone, since `runs/signoff.csv`
+has no rows for the new level yet (a run with `--record` writes them); its
+other items passed apart from the two listed `tool:` rows:
+
+    sopron_fwp_160s  SIGNOFF FAIL (not signed off): 29 passed; failed: record; open: mutants, routing; not applicable: rebuilt, levels
+
+Frozen (ports, pins, pin order, outline, placement, clock tree and netlist
+against release 1.2's final database, the prefix `spare_` excepted),
+equivalence, structure (nothing flagged of the spares), constrained, DRC,
+LVS, drop, power and all five of its faults passed, and its goals: 1,357
+cells added (the 59 diodes are not counted; at most 1,416), none moved,
+472 nets routed (the tie nets). r60, started from the same commit, carries
+the same `runs/signoff.csv` and so will fail on the record item too.
+CI (`.ci/run`) passed from a fresh clone of 9d7bdcc with an empty HOME in
+14 min, beside r59 and r60 (run r61), with the spare level's lock and
+design.
+
+| Figure | Release 1.2, `sopron_fwp_160` (r53) | Release 1.3, `sopron_fwp_160s` (r59) |
+|---|---|---|
+| Setup, func slow corner, by clock (ns) | core_clk +0.046, adc_clk +0.759, rpt_clk +0.133, ring_clk +4.825 | core_clk +0.046, adc_clk +0.759 (0.6 ps less), rpt_clk +0.133, ring_clk +4.825 |
+| Setup, worst of every mode and corner (ns) | +0.046 | +0.046 |
+| Hold, worst of every mode and corner (ns) | +0.081 (fast corner) | +0.081, every clock within 1 ps of r53 |
+| Static drop, the sign-off at the virus power (mV, limit 1.6%) | VDD 5.04, VSS 4.95 | VDD 5.04, VSS 4.95 |
+| Static drop at 1.25 times the virus (mV, limit 24) | VDD 6.37, VSS 6.25 | VDD 6.37, VSS 6.27 |
+| Virus standard-cell power, typical corner (`scripts/idle_ratio`, mW) | 68.860 | 68.866 |
+| Idle ratio | 10.3% (7.115 of 68.860 mW) | 10.3% (7.116 of 68.866 mW) |
+| Utilization, final database (`scripts/utilization`) | 57.17% | 57.73% |
+| Standard cells placed (fill left out) | 41,311 | 42,727 |
+| Spare cells | none | 944: 59 each of sdfrbpq_1, a21oi_1, o21ai_1, mux2_1, xor2_1 and antennanp, 118 each of nand2_1, nor2_1, inv_2, buf_4 and dlygate4sd3_1; with 354 tielo and 118 tiehi, 1,416 cells and 16,700 um2 |
+| Clusters | none | 59, every register within 230.5 um |
+| Start nets rewired (`scripts/compare_wiring`) | | none of 41,791 (41,471 with wiring); 472 tie nets added |
+| Scan chains (`scripts/scan_shift_sim`) | 8 chains of 690 or 691 flops shift | the same, 59 spare flops on no chain |
+
+Open rows of `signoff/pending` for `sopron_fwp_160s`:
+
+- mutants, a `tool:` row carried over from the 160 part, whose RTL and bench
+  the level judges unchanged: 25 of 30 caught in r59 (83.3%, bar 85%), the
+  same five survivors as at `sopron_fwp_160`;
+- the routing item's `tool:` row, seen again on this level in r59: the 52
+  signal pins on the bond pads count as nets above Metal5, and
+  `scripts/signal_layers` finds no routed wire above Metal5;
+- `utilization-160s`: 57.73% on the final database, against 57.17% for
+  release 1.2's final database by the same script, over the 52% target;
+  the spares add 0.56 points.
 
 ### Release 1.2
 
