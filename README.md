@@ -202,6 +202,62 @@ The RTL is frozen at commit dd34ea2, and the floorplan is built to the
 frozen outline: a core of 1,719.36 x 1,719.90 um at 51.9% utilization of the
 scan netlist, in a die of 2,440 um square (die_area_um2 5,953,600).
 
+## Release notes, 1.3
+
+Release 1.3 adds spare cells to the 160 part, so that a later functional fix
+can be made in metal and vias alone, as the level `sopron_fwp_160s` (the
+specification, section Spare cells). Function, register map, timing limits,
+pads, die and core outline are release 1.2's, and no cell other than filler
+and no wire of release 1.2's layout changes. The files that `sopron_fwp`,
+`sopron_fwp_eco1` and `sopron_fwp_160` read are release 1.2's apart from
+the Makefile, `scripts/scan_shift_sim` and a comment in
+`speed160/config.mk`, so `make signoff LEVEL=160s` builds the three
+released levels again beside the spare level.
+
+- `make spare160` (spare160/) runs on release 1.2's final database of the
+  160 part: it takes fillers out, places 59 clusters of 16 spare cells and
+  8 tie cells on free sites within 40 um of a 200 um grid with every start
+  cell fixed, routes only the 472 tie nets in a scratch session in which
+  every start net is held as special wiring, copies their wiring into the
+  database and makes the final report, GDS, seal ring and fill again.
+  `scripts/compare_wiring` then compares every start net's segments and
+  vias with release 1.2's final DEF.
+- `scripts/spare_map.py` writes the spare map, a hand-off view
+  (`build/views_160s/spare_map.txt`): every cluster with its place, cells,
+  instance names and tie nets, and for each cluster the nearest clock leaf,
+  reset and scan-enable net with a load to spare. It fails on an
+  incomplete cluster, an untied spare input, a loaded spare output, a spare
+  flop on a chain or a register farther than 250 um from a cluster.
+- `signoff/sopron_fwp_160s.toml` judges the level, with a [frozen] table
+  against release 1.2's final database (the prefix `spare_` the only
+  exception), goals for cells added, cells moved and nets rerouted, and five
+  faults of its own.
+- `scripts/scan_shift_sim` leaves the spare flops out of its count of scan
+  registers; the eight chains keep release 1.2's 690 or 691 flops each.
+- `make signoff LEVEL=160s` (`scripts/release160s`) builds and judges the
+  spare level from a fresh clone, with the 160 part and the released levels
+  beside it, and compares the 160 part's summary with r53's.
+- `make proofs-offsets` runs the negative checks of record r55 (each added
+  stage's offset one short must not prove), and record r57 is one trial of
+  the 160 RTL synthesized with the flow's speed script. The text that said
+  the flow's ABC script has no delay target is corrected: the 160 part is
+  synthesized with the area script, which `flow/config.mk` selects for the
+  base part's settings, and which maps under the period first.
+
+Release 1.3 keeps the known limits of 1.2 and adds these:
+
+- the spare flops' clock pins are tied low and their resets held (RESET_B
+  low), so each spare flop's output is 0 from power-up on; a fix joins one
+  to a clock leaf, a reset net and a scan chain by metal (the
+  specification, section Spare cells);
+- the plan's count of cells added (1,416) includes the 59 antenna diodes,
+  which the sign-off's cells-added goal does not count (1,357);
+- ten clusters were shifted by 40 um to find free sites, and two grid
+  points at the northern edge were moved toward the logic, for which the
+  plan gives no rule;
+- utilization of the final database is 57.73%, over the 52% target
+  (the open row `utilization-160s`).
+
 ## Release notes, 1.2
 
 Release 1.2 adds Sopron-FWP-160, a second part on the same die whose core
