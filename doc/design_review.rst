@@ -497,7 +497,8 @@ Findings on the spare cells
 
 Release 1.3 adds spare cells to the 160 part by a placement ECO on release
 1.2's final database (the specification, section Spare cells). Run r59 made
-the spare stage and the level's sign-off in the working checkout.
+the spare stage and the level's sign-off in the working checkout, and the
+release run r63 made both again from a fresh clone, with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +520,7 @@ the spare stage and the level's sign-off in the working checkout.
        inputs tied.
      - ``scripts/scan_shift_sim`` on the spare database: all eight chains
        shift with release 1.2's 690 or 691 flops each, 59 spare flops left
-       out (r59). The spare map's chain and tie checks (r59), and its fault
+       out (r59, r63). The spare map's chain and tie checks (r59, r63), and its fault
        spare_input_untied.
    * - SP-2
      - The release's ECO rounds repair to a 0.10 ns margin and add hold
@@ -536,9 +537,11 @@ the spare stage and the level's sign-off in the working checkout.
        reaches every pin without touching a start wire. A negative slack
        would move clusters.
      - ``scripts/compare_wiring`` between release 1.2's final DEF and the
-       spare level's: no start net rewired (r59), and its fault
+       spare level's: no start net rewired (r59, r63), and its fault
        start_net_rerouted, in which one start net is routed again, fails
-       it. The level's setup and hold beside r53's (r59, release record).
+       it. The level's setup and hold beside r53's (r59) and beside the 160
+       part's rebuild in the same release run (r63): adc_clk's setup 1 ps
+       less, every other clock unchanged.
    * - SP-3
      - A used spare flop joined to the nearest clock leaf would break the
        kit's fanout limit of 8, which the tree's leaves of 8 reach, and a
@@ -548,7 +551,7 @@ the spare stage and the level's sign-off in the working checkout.
        and scan-enable nets with fewer than 8 loads and their distance, and
        fails if one lies farther than 250 um. Points in the die's empty
        corners move toward the logic for that.
-     - ``scripts/spare_map.py`` on the final database (r59).
+     - ``scripts/spare_map.py`` on the final database (r59, r63).
    * - SP-4
      - A fix most often needs hold delay cells, fanout buffers and antenna
        diodes as well as logic (ECO 1 added 22 hold delay cells and 36

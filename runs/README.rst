@@ -692,7 +692,7 @@ means before the clock tree, with estimated parasitics.
      - not run
    * - r60
      - 9d7bdcc, fresh clones (make signoff LEVEL=160s)
-     - started 18:52 UTC, not ended when this was written
+     - started 18:52 UTC; stopped with the session, and its build folder did not last to the next session, so nothing of it was read
      - not read
      - not read
      - not read
@@ -701,6 +701,39 @@ means before the clock tree, with estimated parasitics.
      - not read
      - not read
      - not read
+   * - r62
+     - 89d781b, working checkout, empty build folder
+     - make spare160 (the 160 part, then the spare stage, as r59) and the spare level's sign-off with --record, SIGNOFF OPEN; rows of runs/signoff.csv landed in 7dc27a7 (see r62_record.rst)
+     - +0.046 / 0
+     - +0.759
+     - +0.133
+     - +4.825
+     - +0.081 (fast)
+     - not run (tie nets only)
+     - 0 (router); kit deck: 0
+     - 744,597
+   * - r63
+     - 7dc27a7, fresh clones (make signoff LEVEL=160s)
+     - release 1.3: the 160 part, the spare stage and the spare level, SIGNOFF OPEN with only listed rows; the 160 part and releases 1.0.1 and 1.1 rebuilt beside it (see r63_release.rst)
+     - +0.046 / 0
+     - +0.759
+     - +0.133
+     - +4.825
+     - +0.081 (fast)
+     - not run (tie nets only)
+     - 0 (router); kit deck: 0
+     - 744,597
+   * - r64
+     - 7dc27a7, fresh clone
+     - .ci/run with an empty HOME: passed in 10 min 9 s, beside r63
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -724,8 +757,8 @@ r26_mutant_proofs.rst, r28 to r34 in r31_release.rst, r35 to r38 in
 r35_eco1.rst, r39 to r42 in r39_release.rst, r43 to r47 in
 r43_speed160_retiming.rst, r48 in r48_speed160.rst, r49, r51 and r52 in
 r49_release.rst, r50 in r50_proofs.rst, r53 to r56 in
-r53_release.rst, r57 in r57_abc_speed.rst, r58 in r58_offsets.rst and r59 in
-r59_spare_stage.rst. The clock columns of r35,
+r53_release.rst, r57 in r57_abc_speed.rst, r58 in r58_offsets.rst, r59 in
+r59_spare_stage.rst, r62 in r62_record.rst and r63 in r63_release.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.
 
@@ -737,7 +770,8 @@ r19_release.rst, r20_port_eco.rst, r21_release.rst, r23_release.rst,
 r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
 r31_release.rst, r35_eco1.rst, r39_release.rst, r43_speed160_retiming.rst,
 r48_speed160.rst, r49_release.rst, r50_proofs.rst, r53_release.rst,
-r57_abc_speed.rst, r58_offsets.rst, r59_spare_stage.rst. runs/r53_summary.txt
+r57_abc_speed.rst, r58_offsets.rst, r59_spare_stage.rst, r62_record.rst,
+r63_release.rst. runs/r53_summary.txt
 holds r53's summary of the 160 part, which scripts/release160s compares with
 a new build's, and r59_spares.png is the spare level's layout picture, the
 clusters in red.

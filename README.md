@@ -17,65 +17,84 @@ metal and vias alone.
 
 ## Release status
 
-### Release 1.3 (open)
+### Release 1.3
 
 Release 1.3 adds 59 clusters of spare cells to the 160 part, the level
 `sopron_fwp_160s`, built by `make spare160` on release 1.2's final database
-(the specification, section Spare cells). Its code is commit 9d7bdcc. Its
-release run r60, `make signoff LEVEL=160s` from fresh clones of 9d7bdcc
-(`scripts/release160s`, which also builds and judges the 160 part and the
-released levels again beside it, since the Makefile and
-`scripts/scan_shift_sim` changed), started at 18:52 UTC and had not ended
-when this landed, so release 1.3 is not closed and none of its figures
-comes from a release run yet. The figures below are run r59's: the spare
-stage, the spare map, the project's scripts and the level's sign-off in the
-working checkout on release 1.2's database (`runs/r59_spare_stage.rst`).
+(the specification, section Spare cells). Its code is commit 9d7bdcc;
+commit 7dc27a7 adds the level's rows of `runs/signoff.csv` (written by run
+r62's sign-off with `--record`) and the release notes, and later commits
+change only records and documents. Its release run is r63
+(`runs/r63_release.rst`), `make signoff LEVEL=160s` from fresh clones of
+7dc27a7 into empty build folders, 3 h 36 min (22:59 to 02:35 UTC): it built
+the 160 part, added the spare stage and judged the spare level, and beside
+it built and judged the 160 part and releases 1.0.1 and 1.1 again, since
+the Makefile, `scripts/scan_shift_sim` and a comment in
+`speed160/config.mk` changed. Every figure below is r63's.
 
-The spare level is not signed off. r59's sign-off in the working checkout
-ended in SIGNOFF FAIL, on its record item alone, since `runs/signoff.csv`
-has no rows for the new level yet (a run with `--record` writes them); its
-other items passed apart from the two listed `tool:` rows:
+The spare level is not signed off. r63 ends in SIGNOFF OPEN with only
+listed rows open, the same two as at the other levels:
 
-    sopron_fwp_160s  SIGNOFF FAIL (not signed off): 29 passed; failed: record; open: mutants, routing; not applicable: rebuilt, levels
+    sopron_fwp_160s  SIGNOFF OPEN (not signed off): 29 passed; open: mutants, routing; not applicable: lock, rebuilt, levels
 
 Frozen (ports, pins, pin order, outline, placement, clock tree and netlist
 against release 1.2's final database, the prefix `spare_` excepted),
 equivalence, structure (nothing flagged of the spares), constrained, DRC,
-LVS, drop, power and all five of its faults passed, and its goals: 1,357
-cells added (the 59 diodes are not counted; at most 1,416), none moved,
-472 nets routed (the tie nets). r60, started from the same commit, carries
-the same `runs/signoff.csv` and so will fail on the record item too.
-CI (`.ci/run`) passed from a fresh clone of 9d7bdcc with an empty HOME in
-14 min, beside r59 and r60 (run r61), with the spare level's lock and
-design.
+LVS, antenna, drop, power, bench, coverage, gatesim, the record (20 of 20
+against `runs/signoff.csv`) and all five of its faults passed, and its
+goals: 1,357 cells added (the 59 antenna diodes are not counted; at most
+1,416), none moved, 472 nets routed (the tie nets, at most 472). Of the 21
+items of the release summary only `utilization-160s` failed (the open row
+below). The spare level's final DEF equals r62's apart from the clone's
+folder in one net name, and its layout picture equals r59's byte for byte.
 
-| Figure | Release 1.2, `sopron_fwp_160` (r53) | Release 1.3, `sopron_fwp_160s` (r59) |
+The 160 part and the released levels, built again in r63, repeat r53 and
+r39: the 160 clone's release summary equals r53's (`runs/r53_summary.txt`,
+the item levels) and the released levels' equals r39's
+(`runs/r39_summary.txt`, the item released-levels), with the same verdicts
+and open rows:
+
+    sopron_fwp_160   SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
+    sopron_fwp       SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels
+    sopron_fwp_eco1  SIGNOFF OPEN (not signed off): 29 passed; open: mutants, routing; not applicable: lock, rebuilt, levels
+
+The item released shows that no source, design description or
+configuration of those levels changed since 755c9e9.
+
+| Figure | Release 1.2, `sopron_fwp_160` (r63's rebuild, as r53) | Release 1.3, `sopron_fwp_160s` (r63) |
 |---|---|---|
-| Setup, func slow corner, by clock (ns) | core_clk +0.046, adc_clk +0.759, rpt_clk +0.133, ring_clk +4.825 | core_clk +0.046, adc_clk +0.759 (0.6 ps less), rpt_clk +0.133, ring_clk +4.825 |
+| Setup, func slow corner, by clock (ns) | core_clk +0.046, adc_clk +0.759, rpt_clk +0.133, ring_clk +4.825 | core_clk +0.046, adc_clk +0.759 (1 ps less), rpt_clk +0.133, ring_clk +4.825 |
 | Setup, worst of every mode and corner (ns) | +0.046 | +0.046 |
-| Hold, worst of every mode and corner (ns) | +0.081 (fast corner) | +0.081, every clock within 1 ps of r53 |
+| Hold, worst of every mode and corner (ns) | +0.081 (fast corner) | +0.081; every clock, mode and corner as at release 1.2 |
 | Static drop, the sign-off at the virus power (mV, limit 1.6%) | VDD 5.04, VSS 4.95 | VDD 5.04, VSS 4.95 |
-| Static drop at 1.25 times the virus (mV, limit 24) | VDD 6.37, VSS 6.25 | VDD 6.37, VSS 6.27 |
+| Static drop at 1.25 times the virus (`scripts/ir_maps`, mV, limit 24) | VDD 6.37, VSS 6.25 | VDD 6.37, VSS 6.27 |
+| Power, the sign-off's (mW) | 97.566 | 97.571 |
 | Virus standard-cell power, typical corner (`scripts/idle_ratio`, mW) | 68.860 | 68.866 |
-| Idle ratio | 10.3% (7.115 of 68.860 mW) | 10.3% (7.116 of 68.866 mW) |
+| Idle ratio (limit 15%) | 10.3% (7.115 of 68.860 mW) | 10.3% (7.116 of 68.866 mW) |
 | Utilization, final database (`scripts/utilization`) | 57.17% | 57.73% |
 | Standard cells placed (fill left out) | 41,311 | 42,727 |
-| Spare cells | none | 944: 59 each of sdfrbpq_1, a21oi_1, o21ai_1, mux2_1, xor2_1 and antennanp, 118 each of nand2_1, nor2_1, inv_2, buf_4 and dlygate4sd3_1; with 354 tielo and 118 tiehi, 1,416 cells and 16,700 um2 |
+| Spare cells (the spare map) | none | 944: 59 each of sdfrbpq_1, a21oi_1, o21ai_1, mux2_1, xor2_1 and antennanp, 118 each of nand2_1, nor2_1, inv_2, buf_4 and dlygate4sd3_1; with 354 tielo and 118 tiehi, 1,416 cells and 16,700 um2 |
 | Clusters | none | 59, every register within 230.5 um |
 | Start nets rewired (`scripts/compare_wiring`) | | none of 41,791 (41,471 with wiring); 472 tie nets added |
 | Scan chains (`scripts/scan_shift_sim`) | 8 chains of 690 or 691 flops shift | the same, 59 spare flops on no chain |
+| Report bus skew, DR-18 (`scripts/port_skew`, ns) | 0.226 slow, 0.129 fast | 0.226 slow, 0.129 fast |
+| Macros' clock lead (`scripts/macro_offset`, ns) | 0.460 to 0.773 | 0.459 to 0.773; three macros' clock pins 1 ps later, the tree unchanged |
 
 Open rows of `signoff/pending` for `sopron_fwp_160s`:
 
 - mutants, a `tool:` row carried over from the 160 part, whose RTL and bench
-  the level judges unchanged: 25 of 30 caught in r59 (83.3%, bar 85%), the
-  same five survivors as at `sopron_fwp_160`;
-- the routing item's `tool:` row, seen again on this level in r59: the 52
-  signal pins on the bond pads count as nets above Metal5, and
+  the level judges unchanged: 25 of 30 caught in r59, r62 and r63 (83.3%,
+  bar 85%), the same five survivors as at `sopron_fwp_160`;
+- the routing item's `tool:` row, seen again on this level in r59, r62 and
+  r63: the 52 signal pins on the bond pads count as nets above Metal5, and
   `scripts/signal_layers` finds no routed wire above Metal5;
 - `utilization-160s`: 57.73% on the final database, against 57.17% for
   release 1.2's final database by the same script, over the 52% target;
   the spares add 0.56 points.
+
+CI (`.ci/run`, the test command `make ci`) passed from a fresh clone of
+7dc27a7 with an empty HOME in 10 min 9 s, beside r63 (run r64), with the
+spare level's lock and design.
 
 ### Release 1.2
 
@@ -429,6 +448,14 @@ views and the layout:
   9.97 ns, found while the proofs of mutants 7 and 22 were sought).
 
 ## Routed layout
+
+![Routed layout of the spare level](runs/r59_spares.png)
+
+Routed layout of the spare level `sopron_fwp_160s` (release 1.3), drawn in
+run r59 and byte for byte again from the release run r63's database, the
+59 clusters of spare and tie cells in red (the spare map's cells; the rest
+as in the 160 part's picture below). The clusters sit on the 200 um grid
+between and beside the bank macros, and none lies on a macro or its halo.
 
 ![Routed layout of the 160 part](runs/r48_route.png)
 
