@@ -141,7 +141,8 @@ ECO1_VARIANT ?= eco1
 ECO1_PATCH_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)_patch
 ECO1_ROUND1_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)_1
 ECO1_FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)
-ECO1_CHAINS = $(WORK_HOME)/reports/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)_patch/eco1_scan_chains.rpt
+ECO1_FIX_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)_fix
+ECO1_CHAINS = $(WORK_HOME)/reports/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)_fix/eco1_scan_chains.rpt
 ECO1_INPUT = build/signoff/eco1_input
 ECO1_CONFIG = signoff/sopron_fwp_eco1.toml
 ECO1_REPAIR = $(ORFS) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=6_0_eco1
@@ -156,7 +157,23 @@ eco1: eco1-synth eco1-logic $(ECO_RESULTS)/6_final.gds
 		ECO1_CHAINS_IN=$(WORK_HOME)/reports/ihp-sg13g2/sopron_fwp/base/3_scan_chains.rpt
 	test -s $(ECO1_PATCH_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT)_patch do-6_report
+	$(MAKE) eco1-fix
 	$(MAKE) eco1-repair
+
+# the report transmitter's mend (eco/report_tx.patch) by eco/report_tx.tcl
+# on the patched database
+.PHONY: eco1-fix
+
+eco1-fix:
+	rm -rf $(ECO1_FIX_RESULTS) && mkdir -p $(ECO1_FIX_RESULTS)
+	cp $(ECO1_PATCH_RESULTS)/6_final.odb $(ECO1_FIX_RESULTS)/6_0_routed.odb
+	cp $(ECO1_PATCH_RESULTS)/6_1_fill.sdc $(ECO1_FIX_RESULTS)/6_0_routed.sdc
+	cp $(ECO1_PATCH_RESULTS)/6_1_fill.sdc $(ECO1_FIX_RESULTS)/6_1_fill.sdc
+	$(ORFS) run FLOW_VARIANT=$(ECO1_VARIANT)_fix RUN_SCRIPT=$(CURDIR)/eco/report_tx.tcl \
+		RUN_LOG_NAME_STEM=6_0_report_tx FIX_CELLS_IN=$(ECO1_PATCH_RESULTS)/eco1_cells.txt \
+		FIX_CHAINS_IN=$(WORK_HOME)/reports/ihp-sg13g2/sopron_fwp/$(ECO1_VARIANT)_patch/eco1_scan_chains.rpt
+	test -s $(ECO1_FIX_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO1_VARIANT)_fix do-6_report
 
 # the two repair rounds and the GDS, from the patched database
 .PHONY: eco1-repair
@@ -164,8 +181,8 @@ eco1: eco1-synth eco1-logic $(ECO_RESULTS)/6_final.gds
 eco1-repair:
 	rm -rf $(ECO1_ROUND1_RESULTS) $(ECO1_FINAL_RESULTS) $(ECO1_INPUT)
 	mkdir -p $(ECO1_ROUND1_RESULTS) $(ECO1_FINAL_RESULTS)
-	$(MAKE) eco1-round ROUND_FROM=$(ECO1_PATCH_RESULTS) ROUND_RESULTS=$(ECO1_ROUND1_RESULTS) \
-		ROUND_VARIANT=$(ECO1_VARIANT)_patch ROUND_NAME=$(ECO1_VARIANT)_1 ROUND_HOLD=0.05 ROUND_INPUT=$(ECO1_INPUT)/1
+	$(MAKE) eco1-round ROUND_FROM=$(ECO1_FIX_RESULTS) ROUND_RESULTS=$(ECO1_ROUND1_RESULTS) \
+		ROUND_VARIANT=$(ECO1_VARIANT)_fix ROUND_NAME=$(ECO1_VARIANT)_1 ROUND_HOLD=0.05 ROUND_INPUT=$(ECO1_INPUT)/1
 	$(MAKE) eco1-round ROUND_FROM=$(ECO1_ROUND1_RESULTS) ROUND_RESULTS=$(ECO1_FINAL_RESULTS) \
 		ROUND_VARIANT=$(ECO1_VARIANT)_1 ROUND_NAME=$(ECO1_VARIANT) ROUND_HOLD=0.08 ROUND_INPUT=$(ECO1_INPUT)/2
 	cp $(ECO1_FINAL_RESULTS)/6_1_fill.sdc $(ECO1_FINAL_RESULTS)/6_final.sdc

@@ -26,16 +26,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "net
 except = ["spare_*"]
 reason = "Release 1.3 adds spare cells to release 1.2's routed layout so that a later fix can be made in metal and vias alone; the spares, their tie cells and tie nets (prefix spare_) are new, and every other cell, net and pin stays as released."
 
-# the spare map's count: 59 clusters of 16 spare cells and 8 tie cells,
-# 1,416 cells (the sign-off's cells_added leaves out the 59 antenna diodes)
+# the spare map's count: 62 clusters of 16 spare cells and 8 tie cells,
+# 1,488 cells (the sign-off's cells_added leaves out the 62 antenna diodes)
 [[goal]]
 figure = "cells_added"
-max = 1416
+max = 1488
 
-# only the spare map's 472 tie nets are routed
+# only the spare map's 496 tie nets are routed
 [[goal]]
 figure = "nets_rerouted"
-max = 472
+max = 496
 
 [[goal]]
 figure = "cells_moved"
@@ -205,7 +205,7 @@ reason = "The ADC soft reset bit is a level set and cleared over the ring, held 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.g_channel[*].u_sample_fifo.storage"]
-reason = "A sample FIFO entry is written before the write pointer that covers it passes the pointer synchronizer, so the word is stable whenever the read side selects it."
+reason = "fwp_accumulate loads the selected word into take_data on every core_clk edge, so take_data can catch a word that is changing while the FIFO is empty (the read pointer then selects the entry that the next strobe writes) or while the ADC soft reset clears the storage. Every use of take_data is qualified by take_valid, which is registered from the synchronized pointer compare: accept, which is take_valid AND the flags, enables every change of the issue state and the macro read, and the read stage registers that take take_data or its decode on every edge (read_addr, read_half, read_first, read_sample) are used only beside read_valid, which is accept registered, and pass down the add and write stages beside add_valid and write_valid. A bit caught changing therefore reaches only registers whose value is ignored in that cycle, and take_data has a whole core_clk cycle to settle before they sample it. A word written before the write pointer that covers it passes the pointer synchronizer is stable whenever take_valid is set."
 
 [[crossing]]
 scheme = "qualified"

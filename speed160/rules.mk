@@ -20,7 +20,7 @@ speed160-trial: eco1-sources
 speed160-sources: | $(ECO1_SRC)/tb/sopron_fwp_tb.sv
 	rm -rf $(SPEED160_SRC).new && mkdir -p $(SPEED160_SRC).new $(SPEED160_SRC)
 	cp -r rtl $(SPEED160_SRC).new/
-	for patch in eco/rtl.patch speed160/rtl.patch; do patch -s -p1 -d $(SPEED160_SRC).new < $$patch || exit 1; done
+	for patch in eco/rtl.patch eco/report_tx.patch speed160/rtl.patch; do patch -s -p1 -d $(SPEED160_SRC).new < $$patch || exit 1; done
 	rsync -rc --delete $(SPEED160_SRC).new/ $(SPEED160_SRC)/
 	rm -rf $(SPEED160_SRC).new
 

@@ -23,6 +23,7 @@ module sopron_fwp_tb;
   localparam int FRAME_BUDGET = 2200;
   localparam int RECORD_DELAY = 64;
   localparam int ON_BUS       = 2;
+  localparam int TX_HELD      = 2;
   localparam int RING_SLOTS   = 1024;
 
   localparam real RING_PERIOD = 100.0;
@@ -443,6 +444,7 @@ module sopron_fwp_tb;
 
   int          ready_mode = READY_HIGH;
   int          stall_record = 0;
+  int          stall_byte = 3;
   bit          stalled = 1'b0;
   int          byte_index = 0;
   logic [63:0] record_bytes = 64'd0;
@@ -502,7 +504,7 @@ module sopron_fwp_tb;
       READY_TOGGLE: return !rpt_ready;
       READY_RANDOM: return $urandom_range(0, 99) < 50;
       READY_STALL: begin
-        if (records_received == stall_record && byte_index == 3) begin
+        if (records_received == stall_record && byte_index == stall_byte) begin
           stalled = 1'b1;
           ready_mode = READY_LOW;
           return 1'b0;
@@ -581,8 +583,10 @@ module sopron_fwp_tb;
     return count;
   endfunction
 
-  task automatic stall_at(input int record);
+  // rpt_ready falls once that many bytes of the record have moved, with the next one offered
+  task automatic stall_at(input int record, input int bytes = 3);
     stall_record = record;
+    stall_byte = bytes;
     stalled = 1'b0;
     ready_mode = READY_STALL;
   endtask
@@ -1150,6 +1154,63 @@ module sopron_fwp_tb;
     set_control(16'h0000);
     read_check(FRAME_CYCLES, 16'h0000, "FRAME_CYCLES after a core reset");
     check_counters("after a core reset", 0, 0, 0, 0);
+
+    // stall with byte 6 or 7 of the first record offered, then the FIFO filled
+    stalled_fill_trial(6);
+    stalled_fill_trial(7);
+  endtask
+
+  // The receiver takes the first bytes of the first record of a frame and
+  // stalls with byte 6 or 7 offered. The transmitter still holds that record
+  // and one prefetched, so that with nine more frames 258 records wait and
+  // DROPPED counts the rest.
+  task automatic stalled_fill_trial(input int bytes);
+    int frames;
+    int produced;
+    int dropped;
+    int first;
+    int errors_before;
+    frames = 10;
+    if (case_extra != 0 || frame_record_count(0) < 8) begin
+      stop_bench("the stalled fill trial needs a case without extra peaks and eight records in its first frame");
+    end
+    produced = 0;
+    for (int f = 0; f < frames; f++) begin
+      produced += frame_record_count(f % case_frames);
+    end
+    core_reset_pulse();
+    errors_before = record_errors;
+    ready_mode = READY_LOW;
+    queue_case_shots(0, case_n, 0, 1);
+    wait_shots_done();
+    #(24000.0);
+    first = records_received;
+    stall_at(first, bytes);
+    wait (stalled);
+    check(rpt_valid === 1'b1 && byte_index == bytes,
+          $sformatf("first of %0d records stalled on the bus with byte %0d offered", frame_record_count(0), bytes));
+    queue_case_shots(case_n, (frames - 1) * case_n, 0, 1);
+    wait_shots_done();
+    #(24000.0);
+    read_value(DROPPED, dropped);
+    check(dropped == produced - FIFO_DEPTH - TX_HELD,
+          $sformatf("stall at byte %0d: DROPPED %0d of %0d records (%0d)", bytes, dropped, produced,
+                    produced - FIFO_DEPTH - TX_HELD));
+
+    for (int shift = 0; expect_queue.size() < FIFO_DEPTH + TX_HELD; shift += case_frames) begin
+      expect_frames(0, case_frames, shift);
+    end
+    while (expect_queue.size() > FIFO_DEPTH + TX_HELD) begin
+      void'(expect_queue.pop_back());
+    end
+    ready_mode = READY_HIGH;
+    wait_records(60.0);
+    #(5000.0);
+    check(expect_queue.size() == 0 && record_errors == errors_before && records_received - first == FIFO_DEPTH + TX_HELD,
+          $sformatf("stall at byte %0d: %0d records sent after it (%0d), whole and in order", bytes,
+                    records_received - first, FIFO_DEPTH + TX_HELD));
+    expect_queue.delete();
+    check_counters($sformatf("stall at byte %0d", bytes), frames, 0, 0, produced - FIFO_DEPTH - TX_HELD);
   endtask
 
   // A trial puts bin 0 of a strobe on the k-th adc_clk edge after a reset ends
@@ -1413,6 +1474,11 @@ module sopron_fwp_tb;
     optional_queue.delete();
     play_case("frames after the reset during a transfer", 0, 1, 0);
 
+    // reset with byte 6 or 7 of a record offered
+    core_reset_stalled(6);
+    core_reset_stalled(7);
+    play_case("frames after the resets with byte 6 or 7 offered", 0, 1, 0);
+
     // strobe in the first cycles after the reset
     core_reset_pulse();
     #(20000.0);
@@ -1424,44 +1490,103 @@ module sopron_fwp_tb;
     end
   endtask
 
-  // The report side takes the ADC reset only between records, so a stalled
-  // record released just before the reset is cleared leaves it in reset for a
-  // cycle or two. The report FIFO must come out of that emptied (outcome 0) or
-  // whole (1), never with a stale or repeated record (-1).
-  task automatic boundary_trial(input int delay, output int outcome);
+  // A frame waits with rpt_ready low, the receiver takes the first bytes of
+  // its first record and stalls with byte 6 or 7 offered, and the core reset
+  // is set and cleared in consecutive ring frames. The record on the bus and
+  // the one prefetched are sent whole, and none from the report FIFO.
+  task automatic core_reset_stalled(input int bytes);
+    int set_id;
+    int clear_id;
+    int first;
+    int errors_before;
+    core_reset_pulse();
+    errors_before = record_errors;
+    ready_mode = READY_LOW;
+    queue_case_shots(0, case_n, 0, 1);
+    wait_shots_done();
+    #(24000.0);
+    first = records_received;
+    stall_at(first, bytes);
+    wait (stalled);
+    check(rpt_valid === 1'b1 && byte_index == bytes,
+          $sformatf("first of %0d records stalled on the bus with byte %0d offered", frame_record_count(0), bytes));
+    push_write(CONTROL, 16'h0001, set_id);
+    push_write(CONTROL, 16'h0000, clear_id);
+    finish_write(clear_id);
+    expect_frames(0, 1, 0);
+    while (expect_queue.size() > TX_HELD) begin
+      void'(expect_queue.pop_back());
+    end
+    ready_mode = READY_HIGH;
+    #(5000.0);
+    check(expect_queue.size() == 0 && record_errors == errors_before && records_received - first == TX_HELD,
+          $sformatf("core reset with byte %0d offered: %0d records sent whole (%0d)", bytes, records_received - first,
+                    TX_HELD));
+    expect_queue.delete();
+  endtask
+
+  // A frame waits with rpt_ready low. The receiver then takes the given number
+  // of records and bytes and stalls with the next byte offered, and the ADC
+  // reset is set and cleared in consecutive ring frames, one ring frame of set
+  // time. The stall ends the given number of adc_clk cycles after the die takes
+  // the last data bit of the clearing write (negative: before it). The
+  // transmitter finishes the record on the bus and then takes the reset, so
+  // that exactly the records up to that one come out and the report FIFO is
+  // emptied, whether the stall ends while the bit is set or long after it is
+  // cleared.
+  task automatic boundary_trial(input int moved, input int bytes, input int delay, output bit emptied);
     int          set_id;
     int          clear_id;
     int          due;
     real         landing;
+    real         clear_at;
     logic [7:0]  frame;
     bit          whole;
+    bit          stall_right;
+    string       when;
+    string       notes;
     realign_clocks();
     record_mode = KEEP_COLLECT;
     collected.delete();
-    stall_at(records_received + ON_BUS);
+    ready_mode = READY_LOW;
     queue_case_shots(0, case_n, 0, 1);
-    wait (stalled);
     wait_shots_done();
     #(25000.0);
+    stall_at(records_received + moved, bytes);
+    wait (stalled);
+    stall_right = rpt_valid === 1'b1 && byte_index == bytes && collected.size() == moved;
     push_write(CONTROL, 16'h0002, set_id);
-    finish_write(set_id);
     push_write(CONTROL, 16'h0000, clear_id);
-    ring_sample_time(clear_id, 35, landing);
+    ring_sample_time(set_id, 35, landing);
+    landing += 43.0 * RING_PERIOD;
     #(landing + delay * 10.0 - $realtime);
     ready_mode = READY_HIGH;
+    ring_sample_time(clear_id, 35, clear_at);
     finish_write(clear_id);
     #(10000.0);
     record_mode = KEEP_CHECK;
     due = frame_record_count(0);
-    whole = collected.size() > 0;
-    frame = whole ? collected[0][63:56] : 8'd0;
+    whole = 1'b1;
+    frame = (collected.size() > 0) ? collected[0][63:56] : 8'd0;
     foreach (collected[i]) begin
       if (i >= due || collected[i] !== {frame, case_expected[i][55:0]}) begin
         whole = 1'b0;
       end
     end
-    outcome = (whole && collected.size() == ON_BUS + 1) ? 0 : (whole && collected.size() == due) ? 1 : -1;
-    $display("trial ADC reset cleared %0d ns after the stall ends: %0d records", -delay * 10, collected.size());
+    emptied = stall_right && clear_at > landing - 1.0 && clear_at < landing + 1.0 && whole && collected.size() == moved + 1;
+    when = (delay < 0) ? $sformatf("%0d ns before", -delay * 10) : $sformatf("%0d ns after", delay * 10);
+    notes = "";
+    if (!stall_right) begin
+      notes = ", the stall missed";
+    end
+    if (clear_at < landing - 1.0 || clear_at > landing + 1.0) begin
+      notes = {notes, ", the writes not in consecutive ring frames"};
+    end
+    if (!whole) begin
+      notes = {notes, ", some stale or repeated"};
+    end
+    check(emptied, $sformatf("ADC reset with byte %0d of record %0d offered, stall ended %s the clearing write: %0d of the frame's %0d records sent%s (%0d)",
+                             bytes, moved, when, collected.size(), due, notes, moved + 1));
   endtask
 
   task automatic test_adc_reset();
@@ -1474,8 +1599,11 @@ module sopron_fwp_tb;
     int errors_before;
     int k_min;
     int late;
-    int outcome;
+    int set_time;
     int emptied;
+    int delays [13] = '{-6, -5, -4, -3, -2, -1, 0, 1, 2, 5, 10, 50, 500};
+    int releases [6] = '{10, 500, 50, 200, 20, 100};
+    bit kept;
     bit accepted;
     load_case("shots4");
     power_up();
@@ -1541,21 +1669,39 @@ module sopron_fwp_tb;
     settle_records($sformatf("frames from a strobe on edge %0d after the ADC reset", k_min), errors_before, case_records);
     check_counters("after the strobe trial", case_frames, case_extra, 1, 0);
 
-    // Reset cleared while the last bytes of a record move. The second pass
-    // runs core_clk at 105 MHz, so that the write side of the report FIFO
-    // clears its pointer only after the read side has left reset and sampled it.
+    // Reset cleared from 60 ns after the stall ends, while the last bytes of
+    // the record move, to 5 us before it ends. The second pass runs core_clk
+    // at 105 MHz, so that the write side of the report FIFO clears its pointer
+    // only after the read side has left reset and sampled it.
     for (int pass = 0; pass < 2; pass++) begin
       core_half = ((pass == 0) ? core_period : SLOW_PERIOD) / 2.0;
-      outcome = 0;
       emptied = 0;
-      for (int d = -6; d <= 0 && outcome == 0; d++) begin
-        boundary_trial(d, outcome);
-        check(outcome >= 0, $sformatf("report FIFO emptied or kept whole by an ADC reset cleared %0d ns after the stall ends", -d * 10));
-        emptied += (outcome == 0) ? 1 : 0;
+      foreach (delays[i]) begin
+        boundary_trial(ON_BUS, 3, delays[i], kept);
+        emptied += kept;
       end
-      check(emptied > 0 && outcome == 1, $sformatf("record boundary found, core_clk %0.2f ns", 2.0 * core_half));
+      check(emptied == $size(delays), $sformatf("report FIFO emptied by %0d of %0d ADC resets, core_clk %0.2f ns", emptied,
+                                                $size(delays), 2.0 * core_half));
     end
     core_half = core_period / 2.0;
+
+    // receiver stalled from the start of the frame, with no byte or bytes 0
+    // to 4 of the first record moved, and the stall ended 10 to 500 cycles
+    // after the clearing write
+    for (int b = 0; b < 6; b++) begin
+      boundary_trial(0, b, releases[b], kept);
+    end
+
+    // stall ended 5 or 100 cycles after the die takes the setting write, the
+    // bit still set, with byte 6 or 7 offered
+    set_time = $rtoi(43.0 * RING_PERIOD / 10.0);
+    for (int b = 6; b < 8; b++) begin
+      boundary_trial(0, b, 5 - set_time, kept);
+      boundary_trial(0, b, 100 - set_time, kept);
+    end
+    frame_learn = 1'b1;
+    play_case("frames after the resets with a stalled record", 0, 1, 0);
+    frame_shift = 0;
   endtask
 
   task automatic test_rst_n();
