@@ -201,11 +201,14 @@ Findings of the first review
      - Soft resets applied synchronously; the ADC reset reaches the report
        side only between records.
      - ``+test=adc_reset`` resets during a transfer.
-     - ``+test=adc_reset`` passed in r25: with a record stalled on the
-       bus the reset was set at bin 243, the record finished whole and the
-       rest of the report FIFO was dropped. Clearing the reset 0 to 60 ns
-       after a stall ends left the FIFO emptied or whole in each of 13
-       trials, at core_clk periods of 7.14 and 9.5 ns.
+     - ``+test=adc_reset`` sets and clears the reset in consecutive ring
+       frames with a record stalled on the bus, and releases the stall from
+       60 ns before to 5 us after the clearing write. A trial passes only if
+       the record on the bus is sent and nothing after it. It passed in r66
+       on the 160 part's RTL with the report transmitter's mend, emptying
+       the FIFO in 13 of 13 trials at core_clk periods of 6.25 and 9.5 ns,
+       and with the stall at bytes 0 to 7. Release 1.0.1's RTL fails it in
+       r65 (4 of 13 emptied at 7.14 ns, 6 of 13 at 9.5 ns), an open row.
    * - DR-15
      - Soft reset bits are scan flops and would reset flops while shifting.
      - medium

@@ -93,7 +93,7 @@ Spare cells (release 1.3)
 -------------------------
 
 Release 1.3 is the 160 part with spare cells (level ``sopron_fwp_160s``):
-59 clusters of 16 spare cells and their tie cells, spread over the core, so
+62 clusters of 16 spare cells and their tie cells, spread over the core, so
 that a later functional fix can be made in metal and vias alone (the
 specification, section Spare cells). Nothing changes for the board: the
 pinout, pad cells, register map, reset values, clocks, timing budgets and
@@ -291,8 +291,10 @@ After rst_n rises the host brings the die up in this order:
 2. The taps (TAP 0 to 11, as ID reads 0xF50C), the walk table, SHOTS,
    WINDOW, THRESHOLD and, on release 1.1, THRESHOLD_MIN. The taps and the
    walk table reset to zero, and with zero taps no echo is found.
-3. Shots. In r21's RTL testbench the first strobe that opened a record came
-   on the 11th adc_clk edge after rst_n rose. Earlier strobes are ignored.
+3. Shots. A strobe is always taken from the 12th adc_clk edge after rst_n
+   rises, or the 11th on Sopron-FWP-160, and earlier strobes are ignored and
+   not counted. The bound is derived in the specification, section First
+   strobe after a reset.
 
 Laser timing
 ~~~~~~~~~~~~
@@ -317,20 +319,20 @@ are done and acknowledged while a soft reset is set.
    * - Bit
      - Resets
      - Records in flight
-     - First strobe taken (r21, RTL)
+     - First strobe always taken (derived)
    * - CONTROL[0], core_reset
      - accumulation, filter, detection, refinement, FRAME_CYCLES, DROPPED,
        EXTRA_PEAKS and FRAMES, and every FIFO through its reset handshake
      - the record on the bus and the one prefetched are sent whole, the rest
        is lost
      - 9th adc_clk edge after the die samples the last data bit of the
-       write that clears the bit
+       write that clears the bit, on both parts
    * - CONTROL[1], adc_reset
      - capture, LATE_STROBES and the sample FIFOs, then the transmitter and
        the report FIFO at the next record boundary
      - the open record is cut and its frame restarts at shot 1, the record
        on the bus is finished and the report FIFO is emptied
-     - 12th adc_clk edge, counted in the same way
+     - 13th adc_clk edge (12th on Sopron-FWP-160), counted in the same way
 
 One ring frame (43 ring cycles) of set time is enough for every unit.
 LATE_STROBES should be read before adc_reset is set or after it is cleared,

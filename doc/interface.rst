@@ -140,9 +140,16 @@ cycles.
    * - strobe on the edge after a record's bin 511
      - opens the next record (back-to-back shots)
    * - strobe during the capture reset (rst_n or adc_reset)
-     - ignored and not counted; the first strobe after the reset opens a record
-   * - strobe in the first cycle after the capture reset ends
-     - opens a record
+     - ignored and not counted
+   * - strobe after a reset, with no record open
+     - taken from the 12th adc_clk edge after rst_n rises (11th on
+       Sopron-FWP-160), from the 9th after the die samples the last data bit
+       of the write that clears core_reset, and from the 13th (12th on
+       Sopron-FWP-160) after that of the write that clears adc_reset. Earlier
+       strobes are ignored and not counted. The edges are derived in the
+       specification, section First strobe after a reset.
+   * - adc_shot high when the capture reset ends
+     - no strobe until adc_shot has been sampled low
 
 Report interface
 ----------------
@@ -150,8 +157,9 @@ Report interface
 A record is sent as eight bytes, bits 7:0 first. A byte moves on a rising
 edge of rpt_clk where rpt_valid and rpt_ready are both high. rpt_data and
 rpt_valid change on the rising edge of rpt_clk only. rpt_valid rises with
-byte 0 and stays high until byte 7 has moved; it falls then unless the next
-record follows at once. rpt_ready may change on any cycle, and the die
+byte 0 and stays high until byte 7 has moved. It then falls for at least two
+rpt_clk cycles, because the transmitter starts a record only once every byte
+of the one before has moved. rpt_ready may change on any cycle, and the die
 accepts it low for any time.
 
 .. list-table::
@@ -167,7 +175,8 @@ accepts it low for any time.
      - that write is the 256th and is kept; the next is dropped
    * - ADC soft reset during a record on the bus
      - the record is finished; the reset then takes effect, and records still
-       in the report FIFO are lost
+       in the report FIFO are lost, also when the bit was cleared before the
+       record ended
    * - core soft reset during a record on the bus
      - the record on the bus and the one prefetched by the transmitter are
        sent whole; records in the FIFO are lost

@@ -150,18 +150,22 @@ wait for a clock edge, a unit whose clock is gated off is reset as well. Each
 gate enable also includes its domain's reset, so that the unit sees clock
 edges as soon as the reset is released. The ADC soft reset reaches the
 report branch through its own fwp_sync, and the transmitter applies it only
-between records.
+between records. The transmitter holds the request in reset_request until its
+reset has been applied, so a receiver that stalls a record for longer than
+the bit stays set still sees the reset at that record's end.
 
 With test_mode high every flop's clear comes from rst_n directly, so that
 neither the synchronizers nor the soft reset bits can clear flops during a
 shift.
 
 After any reset, capture writes nothing into the sample FIFOs until the next
-shot strobe, and each accumulator discards samples until it sees a
-start-of-record flag and then begins a new frame at shot 1. No port accepts a
-transfer while the logic behind it is in reset: rpt_valid is low, the sample
-pads are ignored, and a ring access that reaches the register file before the
-core reset synchronizer has released returns with its acknowledge bit clear.
+shot strobe. After rst_n or the core soft reset each accumulator discards
+samples until it sees a start-of-record flag and then begins a new frame at
+shot 1. After an ADC soft reset the frame restarts only if the reset cut a
+record (see Shots and frames). No port accepts a transfer while the logic
+behind it is in reset: rpt_valid is low, the sample pads are ignored, and a
+ring access that reaches the register file before the core reset synchronizer
+has released returns with its acknowledge bit clear.
 
 Asynchronous FIFO reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,6 +182,76 @@ and the acknowledge then drops. Each side unblocks only when its own reset is
 released and both request and acknowledge are low in both directions. A side
 that is blocked reads as empty (reader) or full (writer), and holds its
 pointer at zero.
+
+First strobe after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Capture takes a strobe only if the write side of its sample FIFO accepts bin
+0 on the next edge, and the write side refuses writes until the FIFO's reset
+handshake has ended. The first strobe that is always taken therefore lies on
+the adc_clk edge on which the last handshake level seen by the write side
+falls, at the end of the longest chain of synchronizers from the end of the
+reset. An earlier strobe is ignored, and LATE_STROBES counts it only if a
+record is open. A strobe lies on the edge that first samples adc_shot high.
+Edges are counted after rst_n rises at the pin or, for a soft reset, after
+the ring_clk edge on which the die samples the last data bit of the clearing
+write.
+
+The edges are derived at the registers, at the rated periods (Tc is 7.142 ns
+on the base part and 6.25 ns on the 160 part, and adc_clk is 10 ns) and at
+the worst phase of the three clocks. A signal that enters a clock domain is
+first sampled up to one period of that clock later, or one edge after that
+when the first stage of its synchronizer resolves late. The delays of the
+pads, clock trees and wires are not counted. A crossing whose path nears its
+bound (7.0 ns on the base part, 6.0 ns on the 160 part) can be sampled one
+edge later, and a chain holds up to three crossings, so a host that sends its
+first strobe three edges after the figure below is clear of every path
+delay. Where a chain gives two figures, the first is the base part's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Longest chain
+     - Base part
+     - 160 part
+   * - rst_n
+     - Capture's reset synchronizer first samples rst_n high on the 1st edge,
+       or the 2nd if it resolves late. Capture leaves reset 2 edges later, and
+       the write side raises its acknowledge 3 edges after that, on the 7th
+       edge at most. The read side drops its request within 3 Tc of that
+       edge, and the write side drops its acknowledge 2 edges after it first
+       samples the drop, on the 12th or 11th edge. On the other chain the read side raises its
+       acknowledge at most 6 Tc after rst_n (42.9 or 37.5 ns), and the write
+       side drops its request 2 edges after it first samples the
+       acknowledge. The read side's acknowledge then falls within 3 Tc, and
+       the write side sees it fall on the 12th or 10th edge.
+     - 12th
+     - 11th
+   * - core soft reset
+     - The core writes CONTROL at most 4 Tc after the event (a period and an
+       edge for the ring's request synchronizer, one edge for the request
+       register and one for the write), and the pipeline reset ends on the
+       next edge. The read side drops its request 3 edges later, at most 8 Tc
+       after the event (57.1 or 50.0 ns), once the acknowledge that the write
+       side has held through the reset has passed its synchronizer. The
+       write side first samples the drop on the 7th edge at most and drops
+       its acknowledge 2 edges later. On the 160 part 8 Tc is exactly five
+       adc_clk periods, so the 7th edge needs a first stage that resolves
+       late.
+     - 9th
+     - 9th
+   * - ADC soft reset
+     - CONTROL.adc_reset clears at most 4 Tc after the event (28.6 or
+       25.0 ns) and is first sampled on the 4th edge at most. Capture and the
+       write side leave reset 2 edges later. The write side drops its request
+       3 edges after that, on the 9th edge, once the acknowledge that the
+       read side has held through the reset has passed its synchronizer. The
+       read side drops its acknowledge within 3 Tc, the write side first
+       samples the fall within one more adc_clk period, and the level falls
+       on the next edge.
+     - 13th
+     - 12th
 
 Capture
 -------
@@ -467,7 +541,10 @@ come from flops at the east pads, and the only logic between rpt_ready and
 those flops is a two-input select between precomputed values, so that the 3.0
 ns budget after rpt_clk holds. rpt_valid stays high from the first byte of a
 record to its last, while the receiver may stall with rpt_ready low for any
-time, and may rise again for the next record on the cycle after.
+time. A record starts only once every byte of the one before has left the
+byte path (next_byte, the skid register and the pad register), so the
+transmitter holds at most one record besides the one on the bus, and
+rpt_valid is low for at least two cycles between records.
 
 Ring
 ----
@@ -562,6 +639,82 @@ In test mode the report transmitter treats the bus as ready. The tester
 drives rpt_ready from 0 ns after the core_clk pad edge, while the report tree
 clocks the transmitter 2.8 ns later, and the hold delay this would need does
 not fit in the functional setup slack of the same input.
+
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 adds the logic of ``eco/threshold_min_logic.v`` to the final
+routed database of release 1.0.1 by ECO 1 (``eco/eco1.tcl``). The logic
+holds THRESHOLD_MIN and the second test of the threshold (see Threshold).
+Its registers are scan flops named as in the patched RTL: core_wdata[15:8]
+in the ring, minimum in the register file, and threshold_height, least_level
+and stage4_least in detection. Each takes its clock, reset and scan enable
+from the nearest net of the registers on its clock that has a load to spare.
+The ports join the nets of release 1.0.1 below, named by their RTL registers
+under u_core. Each output bit is a kit gate placed beside the register that
+it joins (sg13g2_or2_2 for each bit of read_hold, sg13g2_and2_2 at
+stage4_above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Joined in release 1.0.1 to
+   * - core_clk, reg_clk, proc_clk
+     - in
+     - the free core clock, the registers clock and the processing clock
+   * - core_rst_n, pipe_rst_n
+     - in
+     - the core reset (ring and register file) and the pipeline reset
+       (detection)
+   * - settle_count[1:0], request_seen
+     - in
+     - u_ring.settle_count and u_ring.request_seen
+   * - request_sync
+     - in
+     - u_ring.u_request_sync.stage2
+   * - data[15:8]
+     - in
+     - u_ring.data[15:8], taken into core_wdata[15:8] on the core_clk edge
+       where settle_count is 3 and request_sync differs from request_seen,
+       the first settled cycle of a ring request
+   * - core_req, core_write, core_addr[7:0]
+     - in
+     - the u_ring registers of those names
+   * - core_wdata_low[7:0]
+     - in
+     - u_ring.core_wdata[7:0], the only write data bits that release 1.0.1
+       keeps
+   * - read_hold_next[15:0]
+     - in
+     - the old D nets of u_ring.read_hold, which are zero on a read of 0x05
+   * - read_hold_patched[15:0]
+     - out
+     - the D pins of u_ring.read_hold: read_hold_next OR THRESHOLD_MIN on a
+       read of 0x05, and read_hold_next otherwise
+   * - y_valid, y_bin[8:0]
+     - in
+     - u_filter.y_valid_q and u_filter.y_index, which drive the inputs of
+       those names of u_detect
+   * - window_code[1:0], stage3_valid, stage3_bin[8:0], floor_held[28:0]
+     - in
+     - the u_detect registers of those names
+   * - noise_floor_low[3:0]
+     - in
+     - u_detect.noise_floor[3:0]
+   * - stage3_data[28:0]
+     - in
+     - u_detect.stage3_data, with bit 28 read from bit 27, because synthesis
+       of release 1.0.1 kept one register for the two equal top bits
+   * - stage4_above
+     - in
+     - u_detect.stage4_above
+   * - stage4_clear
+     - out
+     - the logic loads of u_detect.stage4_above, whose scan links stay on the
+       register: stage4_above AND y > F + 16 M, the second test registered
+       beside stage 4, so the bin passes both tests
 
 Speed grade 160
 ---------------
@@ -776,20 +929,20 @@ Cluster points lie on a grid of 9 x 9 points at 200 um pitch, centred on the
 core, from (419.68, 419.05) um. Of the 81 points, 41 fall on free rows and
 are kept, and 40 fall on a macro or its halo (20 um at the ends, 40 um at the
 back and 3.5 um on the channel side of each bank macro, with 10 um of margin).
-Of those 40, 21 are dropped, since every register still lies within 250 um
-(Manhattan) of a cluster, and 19 are moved to the nearest free rows outside
+Of those 40, 19 are dropped, since every register still lies within 250 um
+(Manhattan) of a cluster, and 21 are moved to the nearest free rows outside
 the halos: into the channels between facing macros, the strips between the
-macros and the core's edge, and the gaps between the banks. Two of the moved
-points lay within 100 um of each other and are merged into one. Two kept
-points on the core's northern edge, above the western banks and above the
-eastern logic, lay more than 150 um from any register (250.9 and 160.8 um);
-they move toward the nearest register until one lies within 150 um, so that
-their clusters have clock, reset and scan-enable nets within reach. A cluster that finds no room
-around its point shifts its point by 40 um (ten clusters, run r59).
+macros and the core's edge, and the gaps between the banks. Moved points
+within 100 um of each other would be merged into one, and none are. A point
+that lay more than 150 um from every register would move toward the nearest
+register until one lies within 150 um, so that its cluster has clock, reset
+and scan-enable nets within reach. Every point lies within that distance. A
+cluster that finds no room around its point shifts its point by 40 um (three
+clusters, run r66).
 
-The result is 59 clusters: 944 spare cells and 472 tie cells, 1,416 cells
-and 16,700 um2 in all, 0.56% of the core. By cell: 59 each of sdfrbpq_1,
-a21oi_1, o21ai_1, mux2_1, xor2_1 and antennanp, and 118 each of nand2_1,
+The result is 62 clusters: 992 spare cells and 496 tie cells, 1,488 cells
+and 17,546 um2 in all, 0.59% of the core. By cell: 62 each of sdfrbpq_1,
+a21oi_1, o21ai_1, mux2_1, xor2_1 and antennanp, and 124 each of nand2_1,
 nor2_1, inv_2, buf_4 and dlygate4sd3_1. The count is the spare map's
 (``build/views_160s/spare_map.txt``, a hand-off view), which lists each
 cluster's point, centre, cells with their places and tie nets.

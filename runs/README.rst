@@ -734,6 +734,28 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r65
+     - 5514bfa, working checkout
+     - base part: make eco (release 1.0.1, as r39) and make eco1 with the report transmitter's mend, to the GDS; sopron_fwp signed off (FAIL on the listed rows of the new trials)
+     - +0.150 / 0 (1.0.1)
+     - +0.923 (1.0.1)
+     - +0.025 (1.0.1)
+     - +6.010 (1.0.1)
+     - +0.080 (fast, 1.0.1)
+     - not read
+     - 0 (kit deck, 1.0.1)
+     - 699,590 (1.0.1)
+   * - r66
+     - 5514bfa, working checkout
+     - 160 part afresh with the mend (make speed160), spare stage (make spare160); both levels signed off (FAIL on record alone)
+     - +0.097 / 0
+     - +0.680
+     - +0.283
+     - +4.890
+     - +0.080 (fast)
+     - not read
+     - 0 (kit deck)
+     - 731,010 (160s: 748,560)
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -758,7 +780,8 @@ r35_eco1.rst, r39 to r42 in r39_release.rst, r43 to r47 in
 r43_speed160_retiming.rst, r48 in r48_speed160.rst, r49, r51 and r52 in
 r49_release.rst, r50 in r50_proofs.rst, r53 to r56 in
 r53_release.rst, r57 in r57_abc_speed.rst, r58 in r58_offsets.rst, r59 in
-r59_spare_stage.rst, r62 in r62_record.rst and r63 in r63_release.rst. The clock columns of r35,
+r59_spare_stage.rst, r62 in r62_record.rst, r63 in r63_release.rst, and r65 and r66 in
+r65_report_tx.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.
 
@@ -771,7 +794,7 @@ r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
 r31_release.rst, r35_eco1.rst, r39_release.rst, r43_speed160_retiming.rst,
 r48_speed160.rst, r49_release.rst, r50_proofs.rst, r53_release.rst,
 r57_abc_speed.rst, r58_offsets.rst, r59_spare_stage.rst, r62_record.rst,
-r63_release.rst. runs/r53_summary.txt
+r63_release.rst, r65_report_tx.rst. runs/r53_summary.txt
 holds r53's summary of the 160 part, which scripts/release160s compares with
 a new build's, and r59_spares.png is the spare level's layout picture, the
 clusters in red.

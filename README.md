@@ -17,6 +17,60 @@ metal and vias alone.
 
 ## Release status
 
+### Release 1.4 (in progress)
+
+Release 1.4 mends two faults of the report transmitter in both parts: after
+a stall with byte 6 or 7 on the bus the transmitter held a third record, and
+an ADC soft reset set and cleared while the receiver stalled was lost. A
+record now starts only once every byte of the one before has left the byte
+path, and the reset request is held until the report reset has been
+applied (`eco/report_tx.patch`, the specification, section Report FIFO and
+transmitter). rpt_valid is therefore low for at least two rpt_clk cycles
+between records. The mend changes three levels:
+
+- `sopron_fwp_eco1`, the base part: `make eco1` adds the mend by
+  `eco/report_tx.tcl` on ECO 1's patched database, ahead of its two repair
+  rounds (run r65, 6 cells and 22 hold buffers, 631 cells added in all);
+- `sopron_fwp_160`, laid out afresh by `make speed160` with the mend (run
+  r66);
+- `sopron_fwp_160s`, the spare stage on that layout (run r66, 62 clusters).
+
+Release 1.0.1 (`sopron_fwp`, `rtl/` as released) keeps both faults. Its
+layout, rebuilt in r65, equals r39's (the same layout picture byte for byte),
+and its sign-off now fails the bench's new trials, listed in
+`signoff/pending`.
+
+Sign-off in the working checkout (`runs/r65_report_tx.rst`), not from a
+fresh clone:
+
+    sopron_fwp_160   SIGNOFF FAIL (not signed off): 28 passed; failed: record; open: mutants, routing
+    sopron_fwp_160s  SIGNOFF FAIL (not signed off): 29 passed; failed: record; open: mutants, routing
+    sopron_fwp       SIGNOFF FAIL (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; open: routing
+
+The record item compares with release 1.2's and 1.3's recorded figures
+(wire length 2.4% longer); runs with `--record` for the new layouts were
+started and are listed as pending rows until they land. The ECO level's
+sign-off had not ended when this was written, so `sopron_fwp_eco1` is not
+judged on its new layout yet. No level is signed off.
+
+| Figure (r66, func, slow unless named) | `sopron_fwp_160` | `sopron_fwp_160s` |
+|---|---|---|
+| Setup, worst of every mode and corner | +0.097 ns | +0.097 ns |
+| Hold, worst of every mode and corner | +0.080 ns (fast) | +0.080 ns (fast) |
+| Setup by clock | core_clk +0.097, adc_clk +0.680, rpt_clk +0.283, ring_clk +4.890 ns | the same |
+| Static drop at the virus (sign-off) | 4.81 mV (0.40%, limit 1.6%) | 4.81 mV |
+| Power (sign-off) | 97.16 mW | 97.17 mW |
+| Mutants | 24 of 30 (80.0%, bar 85%, open row) | the same |
+| Spare map | | 62 clusters, 992 spares and 496 tie cells, 0 start nets rewired |
+| Metal4 taken by the grid's straps (`scripts/strap_tracks`) | 5.17% of the track length outside the macros (open row grid-metal4) | the same |
+
+Open in this release, besides the rows above: the project's measurements
+(scan shift, drop maps at 1.25 times the virus, idle ratio, port skew,
+macro lead, views) on the new databases, mutant survivor 2 of the 160 draw
+(the report FIFO's rd_request clear), which the earlier bench caught, and a
+release run from a fresh clone. The grid keeps its Metal4 straps, which the
+specification's layer rule does not allow (row grid-metal4).
+
 ### Release 1.3
 
 Release 1.3 adds 59 clusters of spare cells to the 160 part, the level
@@ -461,7 +515,7 @@ between and beside the bank macros, and none lies on a macro or its halo.
 
 Routed layout of Sopron-FWP-160, drawn from run r48's final database
 (standard and filler cells blue, scan flops dark blue, macros dark grey,
-pads and bond pads around the core, grid straps on Metal5, TopMetal1 and
+pads and bond pads around the core, grid straps on Metal4, Metal5, TopMetal1 and
 TopMetal2). The macros stand where release 1.1 has them, and the filter,
 detection and refinement on the spine between the columns and above the
 east pairs.
@@ -472,7 +526,7 @@ Routed layout of release 1.1, drawn in run r37 (`make eco1` with the code
 of commit ee646ba) and byte for byte again from the release run r39's
 database, the cells of ECO 1 in red (standard and filler cells blue, scan
 flops dark blue, macros dark grey, pads and bond pads around the core, grid
-straps on Metal5, TopMetal1 and TopMetal2). `runs/r37_eco1_area.png` shows
+straps on Metal4, Metal5, TopMetal1 and TopMetal2). `runs/r37_eco1_area.png` shows
 the changed area north of the centre, with the register file and ring cells
 west of the detection cells. Release 1.0.1's picture, `runs/r25_route.png`,
 was drawn again byte for byte from r35's and r39's databases.
@@ -502,6 +556,7 @@ figures again, and r53 gave release 1.1's column again.
 | Frame processing time | at most 2,200 core cycles | 1,996 cycles in the bench, 2,067 in the last-record trial | 1,994 cycles |
 | Cells | about 31,000 | 40,585 after synthesis, 41,311 placed, 5,526 scan flops in 8 chains of 690 or 691 | 31,772 in 1.0.1's scan netlist and 625 added |
 | DRC and LVS | no marker, match | 0 markers, match | 0 markers, match |
+| Grid layers | Metal5, TopMetal1 and TopMetal2 | also Metal4 straps, 5.17% of the Metal4 track length outside the macros (`scripts/strap_tracks`, r66; open row) | the same grid (r65) |
 | Testbench | all runs pass | 12 of 12 runs of the locked bench at 6.25 ns, 3 of 3 gate wake trials, gatesim 24 of 24 | 12 of 12 |
 | Mutants and coverage | 85% of 30, 90% lines and branches | 25 of 30 (83.3%, open row), control 20 of 20; lines 100%, branches 98.0% | 23 of 30 (76.7%); lines 100%, branches 97.8% |
 
