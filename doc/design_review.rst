@@ -204,10 +204,10 @@ Findings of the first review
      - ``+test=adc_reset`` sets and clears the reset in consecutive ring
        frames with a record stalled on the bus, and releases the stall from
        60 ns before to 5 us after the clearing write. A trial passes only if
-       the record on the bus is sent and nothing after it. It passed in r66
-       on the 160 part's RTL with the report transmitter's mend, emptying
-       the FIFO in 13 of 13 trials at core_clk periods of 6.25 and 9.5 ns,
-       and with the stall at bytes 0 to 7. Release 1.0.1's RTL fails it in
+       the record on the bus is sent and nothing after it. It passed in r65
+       and r66 on release 1.1's and the 160 part's RTL with the report
+       transmitter's mend, emptying the FIFO in 13 of 13 trials at core_clk
+       periods of 7.14 (6.25) and 9.5 ns, and with the stall at bytes 0 to 7. Release 1.0.1's RTL fails it in
        r65 (4 of 13 emptied at 7.14 ns, 6 of 13 at 9.5 ns), an open row.
    * - DR-15
      - Soft reset bits are scan flops and would reset flops while shifting.

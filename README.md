@@ -60,13 +60,21 @@ judged on its new layout yet. No level is signed off.
 | Setup by clock | core_clk +0.097, adc_clk +0.680, rpt_clk +0.283, ring_clk +4.890 ns | the same |
 | Static drop at the virus (sign-off) | 4.81 mV (0.40%, limit 1.6%) | 4.81 mV |
 | Power (sign-off) | 97.16 mW | 97.17 mW |
+| Static drop at 1.25 times the virus (`scripts/ir_maps`, limit 24 mV) | VDD 6.11 mV, VSS 6.06 mV | |
+| Idle ratio (`scripts/idle_ratio`, limit 15%) | 9.4% (6.445 of 68.437 mW) | |
+| Port registers within 300 ps of their clock's mean (DR-18, `scripts/port_skew`) | 324 ps slow (report and rpt_ready, open row port-skew-160), 93 ps fast | |
+| Macros' clock lead (`scripts/macro_offset`) | 0.412 to 0.739 ns, mean 0.592 ns | |
+| Utilization (`scripts/utilization`) | 52.97% at the floorplan, 57.27% final (open row) | |
+| Scan chains (`scripts/scan_shift_sim`) | 8 chains of 690 or 691 flops shift | |
 | Mutants | 24 of 30 (80.0%, bar 85%, open row) | the same |
 | Spare map | | 62 clusters, 992 spares and 496 tie cells, 0 start nets rewired |
 | Metal4 taken by the grid's straps (`scripts/strap_tracks`) | 5.17% of the track length outside the macros (open row grid-metal4) | the same |
 
-Open in this release, besides the rows above: the project's measurements
-(scan shift, drop maps at 1.25 times the virus, idle ratio, port skew,
-macro lead, views) on the new databases, mutant survivor 2 of the 160 draw
+The project's measurements on the 160 part's new database ran in r66
+(views, scan shift, four-state, drop maps, idle ratio, port skew, macro
+lead and slew, pinout and signal layers passed, utilization and port skew
+failed on their listed rows). Open in this release, besides the rows above:
+the report bus port skew of the 160 part, mutant survivor 2 of the 160 draw
 (the report FIFO's rd_request clear), which the earlier bench caught, and a
 release run from a fresh clone. The grid keeps its Metal4 straps, which the
 specification's layer rule does not allow (row grid-metal4).
