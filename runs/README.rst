@@ -756,6 +756,17 @@ means before the clock tree, with estimated parasitics.
      - not read
      - 0 (kit deck)
      - 731,010 (160s: 748,560)
+   * - r67
+     - d162ba8, fresh clone
+     - .ci/run with an empty HOME: passed in 30 min 42 s beside r65 and r66
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],

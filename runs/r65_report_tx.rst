@@ -118,3 +118,23 @@ Not done in these runs: the sign-off of the ECO level was still running at
 the time of writing, and its result, the --record runs of the 160 levels and
 the project's measurements on the new databases are recorded in the runs
 table once they end. Survivor 2 of the mutant draw was not examined.
+
+Later results
+-------------
+
+The ECO level's sign-off passed frozen, equivalence with the mended RTL's
+synthesis, slack (rpt_clk +0.031 ns and core_clk +0.150 ns at the slow
+corner), the bench (17 of 17, DR-14's trial 13 of 13 at 7.14 and 9.5 ns),
+power and drop. On its database the project's scan shift simulation fails
+one chain::
+
+  chain 2: FAIL, 670 registers, 354 of 734 bits wrong, first after 680 clocks
+
+Chain 2 holds the new register between read_pending and report_run; the
+netlist that the simulation reads joins them in that order, with the clock
+leaf, reset and scan enable of report_run. The cause was not found, and the
+row scan-eco1 lists it. On the 160 part and the spare level all eight chains
+shift, the drop at 1.25 times the virus is 6.11 mV and the idle ratio 9.4%,
+and the report bus registers lie 324 ps after the adc_clk mean at the slow
+corner, over DR-18's 300 ps (rows port-skew-160 and port-skew-160s). r67 is
+CI from a fresh clone of d162ba8, passed in 30 min 42 s.

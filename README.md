@@ -47,6 +47,14 @@ fresh clone:
     sopron_fwp_160s  SIGNOFF FAIL (not signed off): 29 passed; failed: record; open: mutants, routing
     sopron_fwp       SIGNOFF FAIL (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; open: routing
 
+On the ECO level's new database (r65) the sign-off's frozen, equivalence,
+slack (rpt_clk +0.031 ns, core_clk +0.150 ns at the slow corner), bench (17 of 17,
+DR-14's trial emptying the FIFO in 13 of 13 resets), power and drop items
+passed, and the project's scan shift simulation fails on chain 2, which
+holds the mend's new register (open row scan-eco1, cause not found). CI
+(`.ci/run`, `make ci`) passed from a fresh clone of d162ba8 with an empty
+HOME in 30 min 42 s on the loaded machine (run r67).
+
 The record item compares with release 1.2's and 1.3's recorded figures
 (wire length 2.4% longer); runs with `--record` for the new layouts were
 started and are listed as pending rows until they land. The ECO level's
@@ -60,12 +68,12 @@ judged on its new layout yet. No level is signed off.
 | Setup by clock | core_clk +0.097, adc_clk +0.680, rpt_clk +0.283, ring_clk +4.890 ns | the same |
 | Static drop at the virus (sign-off) | 4.81 mV (0.40%, limit 1.6%) | 4.81 mV |
 | Power (sign-off) | 97.16 mW | 97.17 mW |
-| Static drop at 1.25 times the virus (`scripts/ir_maps`, limit 24 mV) | VDD 6.11 mV, VSS 6.06 mV | |
-| Idle ratio (`scripts/idle_ratio`, limit 15%) | 9.4% (6.445 of 68.437 mW) | |
-| Port registers within 300 ps of their clock's mean (DR-18, `scripts/port_skew`) | 324 ps slow (report and rpt_ready, open row port-skew-160), 93 ps fast | |
-| Macros' clock lead (`scripts/macro_offset`) | 0.412 to 0.739 ns, mean 0.592 ns | |
-| Utilization (`scripts/utilization`) | 52.97% at the floorplan, 57.27% final (open row) | |
-| Scan chains (`scripts/scan_shift_sim`) | 8 chains of 690 or 691 flops shift | |
+| Static drop at 1.25 times the virus (`scripts/ir_maps`, limit 24 mV) | VDD 6.11 mV, VSS 6.06 mV | VDD 6.11 mV, VSS 6.07 mV |
+| Idle ratio (`scripts/idle_ratio`, limit 15%) | 9.4% (6.445 of 68.437 mW) | 9.4% |
+| Port registers within 300 ps of their clock's mean (DR-18, `scripts/port_skew`) | 324 ps slow (report and rpt_ready, open row port-skew-160), 93 ps fast | the same (open row port-skew-160s) |
+| Macros' clock lead (`scripts/macro_offset`) | 0.412 to 0.739 ns, mean 0.592 ns | the same |
+| Utilization (`scripts/utilization`) | 52.97% at the floorplan, 57.27% final (open row) | 57.87% final (open row) |
+| Scan chains (`scripts/scan_shift_sim`) | 8 chains of 690 or 691 flops shift | the same, spare flops on no chain |
 | Mutants | 24 of 30 (80.0%, bar 85%, open row) | the same |
 | Spare map | | 62 clusters, 992 spares and 496 tie cells, 0 start nets rewired |
 | Metal4 taken by the grid's straps (`scripts/strap_tracks`) | 5.17% of the track length outside the macros (open row grid-metal4) | the same |
@@ -510,6 +518,12 @@ views and the layout:
   9.97 ns, found while the proofs of mutants 7 and 22 were sought).
 
 ## Routed layout
+
+![Routed layout of the spare level with the mend](runs/r66_spares.png)
+
+Routed layout of the spare level `sopron_fwp_160s` with the report
+transmitter's mend, drawn in run r66, the 62 clusters of spare and tie cells
+in red (the rest as in the 160 part's picture below).
 
 ![Routed layout of the spare level](runs/r59_spares.png)
 
