@@ -94,12 +94,38 @@ add_cell sg13g2_or2_1 report_fix_5 [list A $wanted B $in_record X $block_start]
 # the next value of report_run. Both read it in place of the bit as
 # adc_reset | reset_request | in_record: prefetch_valid & ~that is the new
 # start term, and ~that | in_record equals ~(adc_reset | reset_request) |
-# in_record. Scan links stay on the synchronizer.
+# in_record. Scan links stay on the synchronizer, and so do the hold delay
+# cells that the repair put ahead of a scan input.
+proc is_scan_pin { iterm } {
+  set load [$iterm getInst]
+  if { [[$iterm getMTerm] getName] == "SCD" || [string match scan_lockup_* [$load getName]]
+       || [string match scan_out_mux_* [$load getName]] } {
+    return 1
+  }
+  set master [[$load getMaster] getName]
+  if { !([string match *buf* $master] || [string match *dly* $master]) } {
+    return 0
+  }
+  set loads 0
+  foreach output [$load getITerms] {
+    if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+      foreach next [[$output getNet] getITerms] {
+        if { [$next isInputSignal] } {
+          incr loads
+          if { ![is_scan_pin $next] } {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return [expr { $loads > 0 }]
+}
+
 set moved_loads 0
 foreach iterm [$adc_reset getITerms] {
   set load [$iterm getInst]
-  if { ![$iterm isInputSignal] || [lsearch -exact $added $load] >= 0 || [[$iterm getMTerm] getName] == "SCD"
-       || [string match scan_lockup_* [$load getName]] || [string match scan_out_mux_* [$load getName]] } {
+  if { ![$iterm isInputSignal] || [lsearch -exact $added $load] >= 0 || [is_scan_pin $iterm] } {
     continue
   }
   $iterm disconnect

@@ -132,8 +132,20 @@ one chain::
 
 Chain 2 holds the new register between read_pending and report_run; the
 netlist that the simulation reads joins them in that order, with the clock
-leaf, reset and scan enable of report_run. The cause was not found, and the
-row scan-eco1 lists it. On the 160 part and the spare level all eight chains
+leaf, reset and scan enable of report_run. The cause lies elsewhere in
+that chain. Of the three loads that the ECO moved from the synchronized
+reset bit, one was a hold delay cell put ahead of the next register's SCD
+pin by release 1.0.1's repair::
+
+  sg13g2_dlygate4sd3_1 hold15174 (.A(report_fix_block_start), .X(net15173));
+      .SCD(net15173),
+
+so in shift that register took the new start term. Equivalence holds
+scan_en low and passed. The script now leaves a buffer or delay cell whose
+loads are all scan inputs on the synchronizer, and ``make eco1-fix
+eco1-repair`` was started again with it; the sign-off of the ECO level
+above, which was stopped before its DRC, mutants and gate simulation ended,
+is that of the earlier database. On the 160 part and the spare level all eight chains
 shift, the drop at 1.25 times the virus is 6.11 mV and the idle ratio 9.4%,
 and the report bus registers lie 324 ps after the adc_clk mean at the slow
 corner, over DR-18's 300 ps (rows port-skew-160 and port-skew-160s). r67 is

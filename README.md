@@ -50,8 +50,12 @@ fresh clone:
 On the ECO level's new database (r65) the sign-off's frozen, equivalence,
 slack (rpt_clk +0.031 ns, core_clk +0.150 ns at the slow corner), bench (17 of 17,
 DR-14's trial emptying the FIFO in 13 of 13 resets), power and drop items
-passed, and the project's scan shift simulation fails on chain 2, which
-holds the mend's new register (open row scan-eco1, cause not found). CI
+passed, and the project's scan shift simulation failed on chain 2: the
+ECO had moved a hold delay cell of the scan path, which the synchronized
+reset bit fed, with that bit's logic loads (open row scan-eco1).
+`eco/report_tx.tcl` now keeps such cells on the synchronizer, and the ECO
+level is being rebuilt with it; its database and sign-off above are the
+earlier script's, so the level is not judged on its final layout yet. CI
 (`.ci/run`, `make ci`) passed from a fresh clone of d162ba8 with an empty
 HOME in 30 min 42 s on the loaded machine (run r67).
 
