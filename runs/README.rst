@@ -756,6 +756,17 @@ means before the clock tree, with estimated parasitics.
      - not read
      - 0 (kit deck)
      - 731,010 (160s: 748,560)
+   * - r68
+     - d162ba8, working checkout
+     - signoff run --record of sopron_fwp_160 and sopron_fwp_160s on r66's databases: SIGNOFF OPEN with only the mutants and routing rows open, figures written to runs/signoff.csv
+     - +0.097 / 0
+     - +0.680
+     - +0.283
+     - +4.890
+     - +0.080 (fast)
+     - not read
+     - 0 (kit deck)
+     - 731,010 (160s: 748,560)
    * - r67
      - d162ba8, fresh clone
      - .ci/run with an empty HOME: passed in 30 min 42 s beside r65 and r66

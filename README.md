@@ -59,9 +59,13 @@ earlier script's, so the level is not judged on its final layout yet. CI
 (`.ci/run`, `make ci`) passed from a fresh clone of d162ba8 with an empty
 HOME in 30 min 42 s on the loaded machine (run r67).
 
-The record item compares with release 1.2's and 1.3's recorded figures
-(wire length 2.4% longer); runs with `--record` for the new layouts were
-started and are listed as pending rows until they land. The ECO level's
+Those two runs failed the record item against release 1.2's and 1.3's
+recorded figures (wire length 2.4% longer). Runs with `--record` on the new
+layouts (r68) then wrote the new figures to `runs/signoff.csv` and ended
+with only the listed rows open:
+
+    sopron_fwp_160   SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing
+    sopron_fwp_160s  SIGNOFF OPEN (not signed off): 29 passed; open: mutants, routing The ECO level's
 sign-off had not ended when this was written, so `sopron_fwp_eco1` is not
 judged on its new layout yet. No level is signed off.
 
