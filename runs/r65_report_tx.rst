@@ -150,3 +150,13 @@ shift, the drop at 1.25 times the virus is 6.11 mV and the idle ratio 9.4%,
 and the report bus registers lie 324 ps after the adc_clk mean at the slow
 corner, over DR-18's 300 ps (rows port-skew-160 and port-skew-160s). r67 is
 CI from a fresh clone of d162ba8, passed in 30 min 42 s.
+
+The ECO level rebuilt with the mended script moved 2 loads, and its repair
+rounds inserted 13 and 10 hold buffers (the flow's estimate before the
+second round: setup +0.150 ns, hold +0.049 ns). On its final database every
+chain shifts::
+
+  chain 2: PASS, 670 registers, 734 bits out after 670 clocks each
+  all 8 chains shift
+
+Its sign-off was not run.

@@ -53,9 +53,10 @@ DR-14's trial emptying the FIFO in 13 of 13 resets), power and drop items
 passed, and the project's scan shift simulation failed on chain 2: the
 ECO had moved a hold delay cell of the scan path, which the synchronized
 reset bit fed, with that bit's logic loads (open row scan-eco1).
-`eco/report_tx.tcl` now keeps such cells on the synchronizer, and the ECO
-level is being rebuilt with it; its database and sign-off above are the
-earlier script's, so the level is not judged on its final layout yet. CI
+`eco/report_tx.tcl` now keeps such cells on the synchronizer. The ECO
+level rebuilt with it (2 loads moved, 13 and 10 hold buffers in the repair
+rounds) shifts all 8 chains, but has had no sign-off run, so the level is
+not judged on its final layout (open row signoff-eco1). CI
 (`.ci/run`, `make ci`) passed from a fresh clone of d162ba8 with an empty
 HOME in 30 min 42 s on the loaded machine (run r67).
 
