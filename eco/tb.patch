@@ -8,7 +8,7 @@
    localparam logic [7:0] FRAME_CYCLES = 8'h08;
    localparam logic [7:0] DROPPED      = 8'h09;
    localparam logic [7:0] EXTRA_PEAKS  = 8'h0A;
-@@ -94,7 +95,7 @@
+@@ -95,7 +96,7 @@
    );
  
    string test_name = "";
@@ -17,7 +17,7 @@
    real   core_period = 7.142;
    real   core_half = 3.571;
    int    errors = 0;
-@@ -634,7 +635,7 @@
+@@ -635,7 +636,7 @@
    endfunction
  
    function automatic bit writable(input logic [7:0] address);
@@ -26,7 +26,7 @@
             || (address >= TAP && int'(address) < int'(TAP) + taps) || (address >= WALK && address < WALK + 8'd64);
    endfunction
  
-@@ -651,6 +652,9 @@
+@@ -652,6 +653,9 @@
      if (address == THRESHOLD) begin
        return data & 16'h00FF;
      end
@@ -36,7 +36,7 @@
      if (writable(address)) begin
        return {{8{data[7]}}, data[7:0]};
      end
-@@ -1079,10 +1083,126 @@
+@@ -1080,10 +1084,126 @@
      check_counters("after idle", case_frames, case_extra, 0, 0);
    endtask
  
@@ -163,7 +163,7 @@
    endtask
  
    task automatic test_backpressure();
-@@ -1390,6 +1510,25 @@
+@@ -1391,6 +1511,25 @@
      k_min = high;
    endtask
  
@@ -189,7 +189,7 @@
    task automatic test_core_reset();
      int set_id;
      int clear_id;
-@@ -1488,6 +1627,8 @@
+@@ -1489,6 +1628,8 @@
      if (k_min > 1) begin
        refused_trial(k_min - 1);
      end
@@ -198,7 +198,7 @@
    endtask
  
    // A frame waits with rpt_ready low, the receiver takes the first bytes of
-@@ -1702,6 +1843,8 @@
+@@ -1715,6 +1856,8 @@
      frame_learn = 1'b1;
      play_case("frames after the resets with a stalled record", 0, 1, 0);
      frame_shift = 0;
@@ -207,7 +207,7 @@
    endtask
  
    task automatic test_rst_n();
-@@ -1805,6 +1948,29 @@
+@@ -1818,6 +1961,29 @@
      finish_read(ids[1], value);
      check(value == 16'h0077, $sformatf("THRESHOLD %04h after that write", value));
  
@@ -237,7 +237,7 @@
      // further releases until a strobe opens a record
      for (int k = 2; k <= 16 && k_min == 0; k++) begin
        pin_trial(k, 1'b0, accepted);
-@@ -1851,12 +2017,13 @@
+@@ -1864,12 +2030,13 @@
      read_check(SHOTS, 16'h0003, "SHOTS");
      read_check(WINDOW, 16'h0000, "WINDOW");
      read_check(THRESHOLD, 16'h0030, "THRESHOLD");
@@ -252,7 +252,7 @@
                   8'hA0, 8'hC4, 8'hFE, 8'hFF};
      if (taps < 32) begin
        unmapped.push_back(TAP + 8'(taps));
-@@ -1908,6 +2075,9 @@
+@@ -1921,6 +2088,9 @@
                 {FRAME_CYCLES, 16'hFFFF, 16'h0000}, {DROPPED, 16'hFFFF, 16'h0000}, {EXTRA_PEAKS, 16'hFFFF, 16'h0000},
                 {LATE_STROBES, 16'hFFFF, 16'h0000}, {FRAMES, 16'hFFFF, 16'h0000}};
      fields.push_back({TAP + 8'(taps - 1), 16'hFF7F, 16'h007F});
@@ -262,7 +262,7 @@
      foreach (fields[i]) begin
        ring_write(fields[i][39:32], fields[i][31:16], 1'b1);
        read_check(fields[i][39:32], fields[i][15:0], $sformatf("%02h after writing %04h", fields[i][39:32], fields[i][31:16]));
-@@ -1938,6 +2108,7 @@
+@@ -1951,6 +2121,7 @@
        all_ok &= value === shadow[address];
      end
      read_check(SHOTS, shadow[SHOTS], "SHOTS after the unmapped writes");
@@ -270,7 +270,7 @@
      check(all_ok, "table entries unchanged by the unmapped writes");
  
      // frames for dies further down the ring
-@@ -2081,8 +2252,10 @@
+@@ -2094,8 +2265,10 @@
          retune_while_filtering();
        join_none
        run_case(test_name, 1'b1);

@@ -28,6 +28,7 @@ module sopron_fwp_tb;
 
   localparam real RING_PERIOD = 100.0;
   localparam real SLOW_PERIOD = 9.5;
+  localparam real WAIT_PERIOD = 25.0;
   localparam real CORE_PHASE  = 1.37;
   localparam real ADC_PHASE   = 6.1;
   localparam real RING_PHASE  = 23.3;
@@ -1533,8 +1534,10 @@ module sopron_fwp_tb;
   // transmitter finishes the record on the bus and then takes the reset, so
   // that exactly the records up to that one come out and the report FIFO is
   // emptied, whether the stall ends while the bit is set or long after it is
-  // cleared.
-  task automatic boundary_trial(input int moved, input int bytes, input int delay, output bit emptied);
+  // cleared. A non-zero wait_half is core_clk's half period from the time the
+  // frame's records wait in the report FIFO until the trial is judged.
+  task automatic boundary_trial(input int moved, input int bytes, input int delay, input real wait_half,
+                                output bit emptied);
     int          set_id;
     int          clear_id;
     int          due;
@@ -1545,6 +1548,7 @@ module sopron_fwp_tb;
     bit          stall_right;
     string       when;
     string       notes;
+    real         run_half;
     realign_clocks();
     record_mode = KEEP_COLLECT;
     collected.delete();
@@ -1552,6 +1556,10 @@ module sopron_fwp_tb;
     queue_case_shots(0, case_n, 0, 1);
     wait_shots_done();
     #(25000.0);
+    run_half = core_half;
+    if (wait_half > 0.0) begin
+      core_half = wait_half;
+    end
     stall_at(records_received + moved, bytes);
     wait (stalled);
     stall_right = rpt_valid === 1'b1 && byte_index == bytes && collected.size() == moved;
@@ -1564,6 +1572,7 @@ module sopron_fwp_tb;
     ring_sample_time(clear_id, 35, clear_at);
     finish_write(clear_id);
     #(10000.0);
+    core_half = run_half;
     record_mode = KEEP_CHECK;
     due = frame_record_count(0);
     whole = 1'b1;
@@ -1672,16 +1681,20 @@ module sopron_fwp_tb;
     // Reset cleared from 60 ns after the stall ends, while the last bytes of
     // the record move, to 5 us before it ends. The second pass runs core_clk
     // at 105 MHz, so that the write side of the report FIFO clears its pointer
-    // only after the read side has left reset and sampled it.
-    for (int pass = 0; pass < 2; pass++) begin
-      core_half = ((pass == 0) ? core_period : SLOW_PERIOD) / 2.0;
+    // only after the read side has left reset and sampled it. The third runs
+    // it at 40 MHz from the time the records wait, so that the read side's
+    // two-cycle reset has ended before the write side can have seen its
+    // request: the read side must stay blocked until the write side answers.
+    for (int pass = 0; pass < 3; pass++) begin
+      core_half = ((pass == 1) ? SLOW_PERIOD : core_period) / 2.0;
       emptied = 0;
       foreach (delays[i]) begin
-        boundary_trial(ON_BUS, 3, delays[i], kept);
+        boundary_trial(ON_BUS, 3, delays[i], (pass == 2) ? WAIT_PERIOD / 2.0 : 0.0, kept);
         emptied += kept;
       end
-      check(emptied == $size(delays), $sformatf("report FIFO emptied by %0d of %0d ADC resets, core_clk %0.2f ns", emptied,
-                                                $size(delays), 2.0 * core_half));
+      check(emptied == $size(delays), $sformatf("report FIFO emptied by %0d of %0d ADC resets, core_clk %0.2f ns%s",
+                                                emptied, $size(delays), (pass == 2) ? WAIT_PERIOD : 2.0 * core_half,
+                                                (pass == 2) ? " while the records wait" : ""));
     end
     core_half = core_period / 2.0;
 
@@ -1689,15 +1702,15 @@ module sopron_fwp_tb;
     // to 4 of the first record moved, and the stall ended 10 to 500 cycles
     // after the clearing write
     for (int b = 0; b < 6; b++) begin
-      boundary_trial(0, b, releases[b], kept);
+      boundary_trial(0, b, releases[b], 0.0, kept);
     end
 
     // stall ended 5 or 100 cycles after the die takes the setting write, the
     // bit still set, with byte 6 or 7 offered
     set_time = $rtoi(43.0 * RING_PERIOD / 10.0);
     for (int b = 6; b < 8; b++) begin
-      boundary_trial(0, b, 5 - set_time, kept);
-      boundary_trial(0, b, 100 - set_time, kept);
+      boundary_trial(0, b, 5 - set_time, 0.0, kept);
+      boundary_trial(0, b, 100 - set_time, 0.0, kept);
     end
     frame_learn = 1'b1;
     play_case("frames after the resets with a stalled record", 0, 1, 0);
