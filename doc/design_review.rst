@@ -72,9 +72,10 @@ Findings of the first review
      - A reset of one domain in mid-record left every later record offset in
        bins.
      - high
-     - Start and end flags in each sample FIFO entry; capture writes nothing
-       until the next strobe; the accumulator discards samples until a start
-       flag and restarts the frame at shot 1 when a record is cut.
+     - Start and end flags in each sample FIFO entry; after an ADC reset
+       capture writes nothing until the next strobe; after either reset the
+       accumulator discards samples until a start flag and restarts the
+       frame at shot 1 when a record is cut.
      - ``+test=core_reset`` and ``+test=adc_reset``, each followed by frames
        that match the model bin for bin, with an access in the first cycle
        after the reset.
@@ -204,11 +205,13 @@ Findings of the first review
      - ``+test=adc_reset`` sets and clears the reset in consecutive ring
        frames with a record stalled on the bus, and releases the stall from
        60 ns before to 5 us after the clearing write. A trial passes only if
-       the record on the bus is sent and nothing after it. It passed in r65
-       and r66 on release 1.1's and the 160 part's RTL with the report
-       transmitter's mend, emptying the FIFO in 13 of 13 trials at core_clk
-       periods of 7.14 (6.25) and 9.5 ns, and with the stall at bytes 0 to 7. Release 1.0.1's RTL fails it in
-       r65 (4 of 13 emptied at 7.14 ns, 6 of 13 at 9.5 ns), an open row.
+       the record on the bus is sent and nothing after it. It passed in r69
+       on release 1.1's and the 160 part's RTL with the report transmitter's
+       mend, emptying the FIFO in 13 of 13 trials in each of three passes:
+       core_clk at 7.14 (6.25) ns, at 9.5 ns, and at 25 ns from the time the
+       records wait in the FIFO; and with the stall at bytes 0 to 7.
+       Release 1.0.1's RTL fails it (r65: 4 of 13 emptied at 7.14 ns, 6 of
+       13 at 9.5 ns), an open row.
    * - DR-15
      - Soft reset bits are scan flops and would reset flops while shifting.
      - medium
@@ -323,8 +326,14 @@ Findings of the second review
        an RTL simulation.
      - ``+test=core_reset`` passed in r25 (no record after a core reset of
        the empty report FIFO), and ``+test=adc_reset`` cleared the ADC reset
-       in 13 trials around a record boundary with core_clk at 7.14 and
-       9.5 ns, none giving a stale or repeated record. Not covered: the
+       in 13 trials around a record boundary in each of three passes, none
+       giving a stale or repeated record (r69, DR-14). In the pass with
+       core_clk at 25 ns the read side's reset of two adc_clk cycles ends
+       before the write side can have taken its request, so the read side
+       must stay blocked until the write side answers; with the read
+       side's request cleared on the first cycle (mutant survivor 2 of the
+       160 part's draw) that pass sent stale records in 7 of 13 trials.
+       Not covered: the
        synchronizers' resolution, which neither RTL nor gate-level
        simulation (no delays) can show. No MTBF figure exists.
 
