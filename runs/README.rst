@@ -778,6 +778,28 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r69
+     - 58fcdce and 48ad1e1, working checkout
+     - sign-off of the ECO level rebuilt in r65 (seal and fill written again): SIGNOFF OPEN with only the mutants and routing rows open, figures recorded; the project's measurements on it; bench, gatesim, coverage and mutants of both 160 levels with the bench's third DR-14 pass (25 of 30)
+     - +0.150 / 0
+     - +0.913
+     - +0.031
+     - +5.992
+     - +0.080 (fast)
+     - not read
+     - 0 (kit deck)
+     - 709,884
+   * - r70
+     - 48ad1e1, fresh clone
+     - .ci/run with an empty HOME: passed in 12 min 34 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -802,8 +824,8 @@ r35_eco1.rst, r39 to r42 in r39_release.rst, r43 to r47 in
 r43_speed160_retiming.rst, r48 in r48_speed160.rst, r49, r51 and r52 in
 r49_release.rst, r50 in r50_proofs.rst, r53 to r56 in
 r53_release.rst, r57 in r57_abc_speed.rst, r58 in r58_offsets.rst, r59 in
-r59_spare_stage.rst, r62 in r62_record.rst, r63 in r63_release.rst, and r65 and r66 in
-r65_report_tx.rst. The clock columns of r35,
+r59_spare_stage.rst, r62 in r62_record.rst, r63 in r63_release.rst, r65 and r66 in
+r65_report_tx.rst, and r69 and r70 in r69_eco1_signoff.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.
 
@@ -816,7 +838,8 @@ r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
 r31_release.rst, r35_eco1.rst, r39_release.rst, r43_speed160_retiming.rst,
 r48_speed160.rst, r49_release.rst, r50_proofs.rst, r53_release.rst,
 r57_abc_speed.rst, r58_offsets.rst, r59_spare_stage.rst, r62_record.rst,
-r63_release.rst, r65_report_tx.rst. runs/r53_summary.txt
+r63_release.rst, r65_report_tx.rst, r69_eco1_signoff.rst. runs/r53_summary.txt
 holds r53's summary of the 160 part, which scripts/release160s compares with
 a new build's, and r59_spares.png is the spare level's layout picture, the
-clusters in red.
+clusters in red, and r69_eco1.png the ECO level's layout picture with the
+report transmitter's mend, its added cells in red.

@@ -160,3 +160,5 @@ chain shifts::
   all 8 chains shift
 
 Its sign-off was not run.
+
+Its sign-off ran in r69 (``r69_eco1_signoff.rst``).

@@ -58,16 +58,16 @@ sopron_fwp_eco1,bench_idle_from_ns,354723
 sopron_fwp_eco1,bench_idle_to_ns,394723
 sopron_fwp_eco1,bench_virus_from_ns,357308
 sopron_fwp_eco1,bench_virus_to_ns,418808
-sopron_fwp_eco1,cell_area_um2,709739
+sopron_fwp_eco1,cell_area_um2,709884
 sopron_fwp_eco1,core_area_um2,2.95713e+06
 sopron_fwp_eco1,die_area_um2,5.9536e+06
-sopron_fwp_eco1,excepted_endpoints,21906
+sopron_fwp_eco1,excepted_endpoints,21910
 sopron_fwp_eco1,exceptions,20
 sopron_fwp_eco1,hold_slack_ns,0.080265
 sopron_fwp_eco1,max_delays_ns,7
 sopron_fwp_eco1,period_ns,7.142
-sopron_fwp_eco1,power_mw,94.7627
-sopron_fwp_eco1,setup_slack_ns,0.031479
-sopron_fwp_eco1,synth_cells,38193
-sopron_fwp_eco1,timed_endpoints,49877
-sopron_fwp_eco1,wire_length_um,2.42343e+06
+sopron_fwp_eco1,power_mw,94.7636
+sopron_fwp_eco1,setup_slack_ns,0.030572
+sopron_fwp_eco1,synth_cells,38787
+sopron_fwp_eco1,timed_endpoints,49886
+sopron_fwp_eco1,wire_length_um,2.42389e+06

@@ -13,7 +13,8 @@ Sopron-FWP-160, the same function on the same die with the core clock at
 160 MHz, laid out afresh from retimed RTL as the level `sopron_fwp_160`.
 Release 1.3 adds spare cells to that part by a placement ECO on its routed
 database, as the level `sopron_fwp_160s`, so that a later fix can be made in
-metal and vias alone.
+metal and vias alone. Release 1.4, in progress, mends two faults of the
+report transmitter in those three levels.
 
 ## Release status
 
@@ -30,71 +31,67 @@ between records. The mend changes three levels:
 
 - `sopron_fwp_eco1`, the base part: `make eco1` adds the mend by
   `eco/report_tx.tcl` on ECO 1's patched database, ahead of its two repair
-  rounds (run r65, 6 cells and 22 hold buffers, 631 cells added in all);
+  rounds (run r65: 6 cells, 2 loads moved, 13 and 10 hold buffers; 632
+  cells added in all);
 - `sopron_fwp_160`, laid out afresh by `make speed160` with the mend (run
   r66);
 - `sopron_fwp_160s`, the spare stage on that layout (run r66, 62 clusters).
 
 Release 1.0.1 (`sopron_fwp`, `rtl/` as released) keeps both faults. Its
-layout, rebuilt in r65, equals r39's (the same layout picture byte for byte),
-and its sign-off now fails the bench's new trials, listed in
+layout, rebuilt in r65, equals r39's (the same layout picture byte for
+byte), and its sign-off fails the bench's new trials, listed in
 `signoff/pending`.
 
-Sign-off in the working checkout (`runs/r65_report_tx.rst`), not from a
-fresh clone:
+Sign-off in the working checkout, not from a fresh clone (records
+`runs/r65_report_tx.rst` and `runs/r69_eco1_signoff.rst`). No level is
+signed off; the three levels that the mend changes end in SIGNOFF OPEN with
+only listed `tool:` rows open:
 
-    sopron_fwp_160   SIGNOFF FAIL (not signed off): 28 passed; failed: record; open: mutants, routing
-    sopron_fwp_160s  SIGNOFF FAIL (not signed off): 29 passed; failed: record; open: mutants, routing
-    sopron_fwp       SIGNOFF FAIL (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; open: routing
+    sopron_fwp_eco1  SIGNOFF OPEN (not signed off): 29 passed; open: mutants, routing (r69)
+    sopron_fwp_160   SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing (r68)
+    sopron_fwp_160s  SIGNOFF OPEN (not signed off): 29 passed; open: mutants, routing (r68)
+    sopron_fwp       SIGNOFF FAIL (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; open: routing (r65)
 
-On the ECO level's new database (r65) the sign-off's frozen, equivalence,
-slack (rpt_clk +0.031 ns, core_clk +0.150 ns at the slow corner), bench (17 of 17,
-DR-14's trial emptying the FIFO in 13 of 13 resets), power and drop items
-passed, and the project's scan shift simulation failed on chain 2: the
-ECO had moved a hold delay cell of the scan path, which the synchronized
-reset bit fed, with that bit's logic loads (open row scan-eco1).
-`eco/report_tx.tcl` now keeps such cells on the synchronizer. The ECO
-level rebuilt with it (2 loads moved, 13 and 10 hold buffers in the repair
-rounds) shifts all 8 chains, but has had no sign-off run, so the level is
-not judged on its final layout (open row signoff-eco1). CI
-(`.ci/run`, `make ci`) passed from a fresh clone of d162ba8 with an empty
-HOME in 30 min 42 s on the loaded machine (run r67).
+r68 and r69 ran with `--record` and wrote their figures to
+`runs/signoff.csv`. The 160 levels' bench, gate simulation, coverage and
+mutants ran again in r69 with the bench of 58fcdce (all passed apart from
+the listed mutants row, now 25 of 30). CI (`.ci/run`, `make ci`) passed
+from a fresh clone of 48ad1e1 with an empty HOME in 12 min 34 s (run r70).
+No release run from a fresh clone was made for this release.
 
-Those two runs failed the record item against release 1.2's and 1.3's
-recorded figures (wire length 2.4% longer). Runs with `--record` on the new
-layouts (r68) then wrote the new figures to `runs/signoff.csv` and ended
-with only the listed rows open:
+| Figure (func, slow unless named) | `sopron_fwp_eco1` (r69) | `sopron_fwp_160` (r66, r69) | `sopron_fwp_160s` (r66, r69) |
+|---|---|---|---|
+| Setup, worst of every mode and corner | +0.031 ns (rpt_data[3]) | +0.097 ns | +0.097 ns |
+| Hold, worst of every mode and corner | +0.080 ns (fast) | +0.080 ns (fast) | +0.080 ns (fast) |
+| Setup by clock | core_clk +0.150, adc_clk +0.913, rpt_clk +0.031, ring_clk +5.992 ns | core_clk +0.097, adc_clk +0.680, rpt_clk +0.283, ring_clk +4.890 ns | the same |
+| Static drop at the virus (sign-off, limit 1.6%) | VDD 4.47 mV (0.37%), VSS 4.84 mV (0.40%) | 4.81 mV (0.40%) | 4.81 mV |
+| Power (sign-off, typical) | 94.76 mW | 97.16 mW | 97.17 mW |
+| Static drop at 1.25 times the virus (`scripts/ir_maps`, limit 24 mV) | VDD 5.66 mV, VSS 6.14 mV | VDD 6.11 mV, VSS 6.06 mV | VDD 6.11 mV, VSS 6.07 mV |
+| Idle ratio (`scripts/idle_ratio`, limit 15%) | 9.2% | 9.4% (6.445 of 68.437 mW) | 9.4% |
+| Port registers within 300 ps of their clock's mean (DR-18, `scripts/port_skew`) | 272 ps slow, 109 ps fast | 324 ps slow (report and rpt_ready, open row port-skew-160), 93 ps fast | the same (open row port-skew-160s) |
+| SRAM input slew margin (`scripts/macro_slew`) | +0.258 ns | +0.202 ns (r66) | +0.202 ns (r66) |
+| Macros' clock lead (`scripts/macro_offset`, allowed 0.3 to 0.9 ns) | 0.379 to 0.613 ns, mean 0.523 ns | 0.412 to 0.739 ns, mean 0.592 ns | the same |
+| Utilization (`scripts/utilization`) | 56.56% final (open row) | 52.97% at the floorplan, 57.27% final (open row) | 57.87% final (open row) |
+| Scan chains (`scripts/scan_shift_sim`) | 8 chains of 669 or 670 flops shift | 8 chains of 690 or 691 flops shift | the same, spare flops on no chain |
+| Cells added | 632 (goal at most 700), none moved, 1,185 nets routed again | laid out afresh | 62 clusters, 992 spares and 496 tie cells, 0 start nets rewired |
+| DRC and LVS | 0 markers, match | 0 markers, match | 0 markers, match |
+| Bench and gate simulation | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 (r69) | 17 of 17, 24 of 24 (r69) |
+| Coverage | lines 100%, branches 97.8% | lines 100%, branches 98.0% (r69) | the same (r69) |
+| Mutants | 23 of 30 (76.7%, bar 85%, open row), control 20 of 20 | 25 of 30 (83.3%, open row), control 20 of 20 (r69) | the same (r69) |
+| Metal4 taken by the grid's straps (`scripts/strap_tracks`) | 5.17% of the track length outside the macros (open row grid-metal4) | the same | the same |
 
-    sopron_fwp_160   SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing
-    sopron_fwp_160s  SIGNOFF OPEN (not signed off): 29 passed; open: mutants, routing The ECO level's
-sign-off had not ended when this was written, so `sopron_fwp_eco1` is not
-judged on its new layout yet. No level is signed off.
+The project's measurements ran on each level's final database (views, scan
+shift, four-state, drop maps, idle ratio, port skew, macro lead and slew,
+pinout and signal layers passed; utilization and the 160 part's port skew failed on
+their listed rows). The bench's DR-14 trial now also runs with core_clk at
+25 ns while the records wait, which catches mutant survivor 2 of r66 (the
+report FIFO's read side leaving its reset handshake early).
 
-| Figure (r66, func, slow unless named) | `sopron_fwp_160` | `sopron_fwp_160s` |
-|---|---|---|
-| Setup, worst of every mode and corner | +0.097 ns | +0.097 ns |
-| Hold, worst of every mode and corner | +0.080 ns (fast) | +0.080 ns (fast) |
-| Setup by clock | core_clk +0.097, adc_clk +0.680, rpt_clk +0.283, ring_clk +4.890 ns | the same |
-| Static drop at the virus (sign-off) | 4.81 mV (0.40%, limit 1.6%) | 4.81 mV |
-| Power (sign-off) | 97.16 mW | 97.17 mW |
-| Static drop at 1.25 times the virus (`scripts/ir_maps`, limit 24 mV) | VDD 6.11 mV, VSS 6.06 mV | VDD 6.11 mV, VSS 6.07 mV |
-| Idle ratio (`scripts/idle_ratio`, limit 15%) | 9.4% (6.445 of 68.437 mW) | 9.4% |
-| Port registers within 300 ps of their clock's mean (DR-18, `scripts/port_skew`) | 324 ps slow (report and rpt_ready, open row port-skew-160), 93 ps fast | the same (open row port-skew-160s) |
-| Macros' clock lead (`scripts/macro_offset`) | 0.412 to 0.739 ns, mean 0.592 ns | the same |
-| Utilization (`scripts/utilization`) | 52.97% at the floorplan, 57.27% final (open row) | 57.87% final (open row) |
-| Scan chains (`scripts/scan_shift_sim`) | 8 chains of 690 or 691 flops shift | the same, spare flops on no chain |
-| Mutants | 24 of 30 (80.0%, bar 85%, open row) | the same |
-| Spare map | | 62 clusters, 992 spares and 496 tie cells, 0 start nets rewired |
-| Metal4 taken by the grid's straps (`scripts/strap_tracks`) | 5.17% of the track length outside the macros (open row grid-metal4) | the same |
-
-The project's measurements on the 160 part's new database ran in r66
-(views, scan shift, four-state, drop maps, idle ratio, port skew, macro
-lead and slew, pinout and signal layers passed, utilization and port skew
-failed on their listed rows). Open in this release, besides the rows above:
-the report bus port skew of the 160 part, mutant survivor 2 of the 160 draw
-(the report FIFO's rd_request clear), which the earlier bench caught, and a
-release run from a fresh clone. The grid keeps its Metal4 straps, which the
-specification's layer rule does not allow (row grid-metal4).
+Open in this release: the rows above (mutants and routing `tool:` rows,
+utilization, grid-metal4, and the 160 part's report bus port skew, 24 ps
+over DR-18's limit), a release run from a fresh clone, and the release
+scripts' `released` and `released-levels` items, which compare with
+release 1.1's commit 499c94e and run r39's summary and fail on the mend.
 
 ### Release 1.3
 
@@ -299,6 +296,36 @@ layout picture and sign-off figures.
 The RTL is frozen at commit dd34ea2, and the floorplan is built to the
 frozen outline: a core of 1,719.36 x 1,719.90 um at 51.9% utilization of the
 scan netlist, in a die of 2,440 um square (die_area_um2 5,953,600).
+
+## Release notes, 1.4
+
+Release 1.4 changes the report transmitter in both parts (the
+specification, sections Resets and Report FIFO and transmitter; the
+interface specification, section Report interface cases):
+
+- a record starts only once every byte of the one before has left the byte
+  path, so the transmitter holds at most one record besides the one on the
+  bus: with rpt_ready low, up to 258 records wait, and DROPPED counts every
+  record beyond them, whichever byte the receiver stalls on. rpt_valid is
+  low for at least two rpt_clk cycles between records;
+- an ADC soft reset is held as a request until the report reset has been
+  applied, so it takes effect at the end of the record on the bus however
+  long the receiver stalls, and the report FIFO is emptied there. Records
+  that reach the FIFO after the bit is cleared and before that record ends
+  are lost with it, and DROPPED does not count them;
+- a core soft reset with a record stalled on the bus sends that record and
+  the one prefetched, and nothing from the FIFO.
+
+Register map, pads, timing limits, die and core outline are unchanged. The
+base part takes the mend by ECO on release 1.1's patched database
+(`eco/report_tx.tcl`, run by `make eco1`); the 160 part is laid out afresh
+from release 1.1's RTL with the mend and the retiming patch, and the spare
+stage is made again on it. The bench has new trials of each case above, on
+both parts' RTL, and its DR-14 trial fails a report FIFO left whole. Known
+limits added in 1.4: the 160 part's report bus registers lie 324 ps after
+the adc_clk mean at the slow corner, over DR-18's 300 ps (rows
+port-skew-160 and port-skew-160s), and release 1.0.1's RTL and layout keep
+both faults.
 
 ## Release notes, 1.3
 
@@ -528,6 +555,15 @@ views and the layout:
 
 ## Routed layout
 
+![Routed layout of the ECO level with the mend](runs/r69_eco1.png)
+
+Routed layout of the ECO level `sopron_fwp_eco1` with the report
+transmitter's mend, drawn in run r69 from the database that r65 rebuilt,
+the 632 cells that ECO 1 and the mend add in red (the rest as in release
+1.1's picture below). The added cells lie north-east of the centre, among
+the register file and ring cells and towards the transmitter at the east
+pads.
+
 ![Routed layout of the spare level with the mend](runs/r66_spares.png)
 
 Routed layout of the spare level `sopron_fwp_160s` with the report
@@ -565,7 +601,8 @@ was drawn again byte for byte from r35's and r39's databases.
 ## Targets and results
 
 The 160 part from run r48 (working checkout, the flow inputs of 910cdf5)
-beside release 1.1 from its release run r39. The release runs of 1.2, r49 on
+beside release 1.1 from its release run r39, as released; release 1.4's
+figures, with the report transmitter's mend, are in its section above. The release runs of 1.2, r49 on
 af4c210 and r53 on 755c9e9, each from a fresh clone, gave each of these
 figures again, and r53 gave release 1.1's column again.
 
