@@ -291,10 +291,11 @@ After rst_n rises the host brings the die up in this order:
 2. The taps (TAP 0 to 11, as ID reads 0xF50C), the walk table, SHOTS,
    WINDOW, THRESHOLD and, on release 1.1, THRESHOLD_MIN. The taps and the
    walk table reset to zero, and with zero taps no echo is found.
-3. Shots. A strobe is always taken from the 12th adc_clk edge after rst_n
-   rises, or the 11th on Sopron-FWP-160, and earlier strobes are ignored and
-   not counted. The bound is derived in the specification, section First
-   strobe after a reset.
+3. Shots. A strobe is always taken from the 15th adc_clk edge after rst_n
+   rises, or the 14th on Sopron-FWP-160. An earlier strobe is taken or
+   ignored, depending on the phases of the clocks, and is not counted when it
+   is ignored. These edges are counted at the pins, as given in the interface
+   specification, section Sample interface.
 
 Laser timing
 ~~~~~~~~~~~~
@@ -319,20 +320,20 @@ are done and acknowledged while a soft reset is set.
    * - Bit
      - Resets
      - Records in flight
-     - First strobe always taken (derived)
+     - First strobe always taken (at the pins)
    * - CONTROL[0], core_reset
      - accumulation, filter, detection, refinement, FRAME_CYCLES, DROPPED,
        EXTRA_PEAKS and FRAMES, and every FIFO through its reset handshake
      - the record on the bus and the one prefetched are sent whole, the rest
        is lost
-     - 9th adc_clk edge after the die samples the last data bit of the
+     - 12th adc_clk edge after the die samples the last data bit of the
        write that clears the bit, on both parts
    * - CONTROL[1], adc_reset
      - capture, LATE_STROBES and the sample FIFOs, then the transmitter and
        the report FIFO at the next record boundary
      - the open record is cut and its frame restarts at shot 1, the record
        on the bus is finished and the report FIFO is emptied
-     - 13th adc_clk edge (12th on Sopron-FWP-160), counted in the same way
+     - 16th adc_clk edge (15th on Sopron-FWP-160), counted in the same way
 
 One ring frame (43 ring cycles) of set time is enough for every unit.
 LATE_STROBES should be read before adc_reset is set or after it is cleared,

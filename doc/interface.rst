@@ -142,14 +142,19 @@ cycles.
    * - strobe during the capture reset (rst_n or adc_reset)
      - ignored and not counted
    * - strobe after a reset, with no record open
-     - taken from the 12th adc_clk edge after rst_n rises (11th on
-       Sopron-FWP-160), from the 9th after the die samples the last data bit
-       of the write that clears core_reset, and from the 13th (12th on
-       Sopron-FWP-160) after that of the write that clears adc_reset. Earlier
-       strobes are ignored and not counted. The edges are derived in the
-       specification, section First strobe after a reset.
+     - always taken from the 15th adc_clk edge after rst_n rises (14th on
+       Sopron-FWP-160), from the 12th after the die samples the last data bit
+       of the write that clears core_reset, and from the 16th (15th on
+       Sopron-FWP-160) after that of the write that clears adc_reset. An
+       earlier strobe is taken or ignored, depending on the phases of the
+       clocks, and is not counted when it is ignored.
    * - adc_shot high when the capture reset ends
      - no strobe until adc_shot has been sampled low
+
+The edges after a reset are counted at the pins (rst_n, ring_clk and
+adc_clk). The specification, section First strobe after a reset, derives them
+at the registers, and the figures above lie three edges later to cover the
+delays of the pads, clock trees and wires.
 
 Report interface
 ----------------

@@ -191,8 +191,10 @@ Capture takes a strobe only if the write side of its sample FIFO accepts bin
 handshake has ended. The first strobe that is always taken therefore lies on
 the adc_clk edge on which the last handshake level seen by the write side
 falls, at the end of the longest chain of synchronizers from the end of the
-reset. An earlier strobe is ignored, and LATE_STROBES counts it only if a
-record is open. A strobe lies on the edge that first samples adc_shot high.
+reset. Depending on the phases of the clocks the handshake can end sooner,
+and an earlier strobe is then taken whole. An earlier strobe that is ignored
+is counted in LATE_STROBES only if a record is open. A strobe lies on the edge
+that first samples adc_shot high.
 Edges are counted after rst_n rises at the pin or, for a soft reset, after
 the ring_clk edge on which the die samples the last data bit of the clearing
 write.
