@@ -224,7 +224,7 @@ proc port_leaves { } {
 # With test_mode free, the transmitter's registers are also reached by
 # core_clk through the root multiplexer, later than by adc_clk, so the
 # arrivals here are adc_clk's alone. Each leaf net is measured by the mean
-# arrival of its port registers, or by the earliest of them.
+# arrival of its port registers, or by the earliest or the latest of them.
 proc port_offsets { leaves mean { measure mean } } {
   set offsets {}
   dict for {net iterms} $leaves {
@@ -234,6 +234,8 @@ proc port_offsets { leaves mean { measure mean } } {
     }
     if { $measure == "earliest" } {
       set arrival [tcl::mathfunc::min {*}$arrivals]
+    } elseif { $measure == "latest" } {
+      set arrival [tcl::mathfunc::max {*}$arrivals]
     } else {
       set arrival [expr { [tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals] }]
     }

@@ -57,6 +57,56 @@ source $::env(FLOW_SCRIPTS)/clock_lib.tcl
 set port_leaves [port_leaves]
 lassign [adc_clk_mean] mean register_count
 set offsets [port_offsets $port_leaves $mean earliest]
+set late_offsets [port_offsets $port_leaves $mean latest]
+set rerouted {}
+
+# late port registers
+# The tree step gives clock sinks more than 200 um from their leaf buffer a
+# buf_4 of their own (post_cts.tcl). On the 160 part that put byte_out[4] to
+# [7] about 400 um from the transmitter's leaf buffers and 340 ps after the
+# mean. Port registers that lie more than ECO_PORT_TARGET after the mean and
+# sit behind such a buffer move back to its input net, where the buf_16 of
+# the leaf drives them, and a buffer left without loads is removed.
+set max_fanout 8
+set moved_leaves 0
+dict for {net offset} $late_offsets {
+  if { -$offset <= $::env(ECO_PORT_TARGET) * 1e-9 } {
+    continue
+  }
+  set leaf [$block findNet $net]
+  set buffer [[$leaf getFirstOutput] getInst]
+  set registers [dict get $port_leaves $net]
+  set remaining [expr { [load_count $leaf] - [llength $registers] }]
+  if { ![string match clkbuf_far* [$buffer getName]] } {
+    utl::warn FLW 966 [format "Port registers on %s lie %.0f ps after the adc_clk mean behind %s, which is no distant-sink buffer: left as they are." \
+      $net [expr { -$offset * 1e12 }] [$buffer getName]]
+    continue
+  }
+  set upstream [[signal_iterm $buffer 0] getNet]
+  set loads [expr { [load_count $upstream] + [llength $registers] - ($remaining == 0) }]
+  if { $loads > $max_fanout } {
+    utl::warn FLW 967 "[$upstream getName] would drive $loads loads with the port registers of $net: left as they are."
+    continue
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  dict set rerouted [$upstream getName] $upstream
+  set buffer_name [$buffer getName]
+  if { $remaining == 0 } {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+  } else {
+    dict set rerouted $net $leaf
+  }
+  utl::info FLW 968 [format "Port registers on %s lie %.0f ps after the adc_clk mean: %d moved to %s ahead of %s%s." \
+    $net [expr { -$offset * 1e12 }] [llength $registers] [$upstream getName] $buffer_name \
+    [expr { $remaining == 0 ? ", which is removed" : "" }]]
+  incr moved_leaves
+}
+utl::info FLW 969 [format "%d late port leaf nets moved; before, the latest port register lay %.0f ps after the mean." \
+  $moved_leaves [expr { -[tcl::mathfunc::min {*}[dict values $late_offsets]] * 1e12 }]]
 set port_buffered 0
 dict for {net offset} $offsets {
   if { $offset <= $::env(ECO_PORT_TARGET) * 1e-9 } {
@@ -107,6 +157,39 @@ foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count
 }
 utl::info FLW 973 "[dict size $driven] long nets on failing paths buffered at their driver."
 
+# report bus hold
+# The report outputs are left out of the repair, and a report register moved
+# above launches earlier. Each output whose hold at the fast corner is short
+# of HOLD_SLACK_MARGIN gets a delay cell ahead of its pad, judged as in
+# post_cts.tcl with the strobe's late arrival taken as its early one scaled
+# by the derates. On the 160 part's layout of run r66 that estimate read
+# 78 ps below the sign-off's slack on every report output.
+sta::worst_slack_cmd min
+set required [expr { [corner_arrival [sta::find_pin rpt_clk] fast min rpt_clk] * 1.05 / 0.95 \
+  + (1.0 + 0.05 + $::env(HOLD_SLACK_MARGIN)) * 1e-9 }]
+set report_delays 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set inserted 0
+  foreach port [get_ports {rpt_data* rpt_valid}] {
+    set name [get_name $port]
+    set short [expr { $required - [corner_arrival [sta::find_pin $name] fast min adc_clk] }]
+    if { $short <= 0 } {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins u_pad_[string map {[ _ ] {}} $name]/c2p] \
+      -buffer_name eco_report_delay -net_name eco_report_delay_net
+    utl::info FLW 970 [format "Pass %d: %s %.0f ps short of hold at the fast corner, one delay cell." \
+      $pass $name [expr { $short * 1e12 }]]
+    incr inserted
+  }
+  if { $inserted == 0 } {
+    break
+  }
+  incr report_delays $inserted
+  sta::worst_slack_cmd min
+}
+utl::info FLW 972 "$report_delays delay cells on the report bus outputs."
+
 # No repair_design here: with no margins it found 1 slew and 23 fanout
 # violations, buffered 24 nets, and the first round ended at -1.952 ns of
 # setup against +0.120 ns without it (run r15).
@@ -144,6 +227,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set touched [dict merge $touched $rerouted]
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {

@@ -47,7 +47,12 @@ speed160-route: speed160-sources
 
 # The flow to the GDS, then two rounds of timing repair on the routed
 # database, each on the sign-off's extraction of the layout before it, and
-# the GDS again, as make final and make eco do for the base level.
+# the GDS again, as make final and make eco do for the base level. On this
+# part the first round also moves the report registers that the tree step
+# left behind distant-sink buffers back to their leaf nets, and gives the
+# report outputs delay cells for the hold that this costs (run r71). The
+# second round holds 0.09 ns, since at 0.08 ns the part's hold came out at
+# +0.0800 ns, under release 1.2's +0.081 ns (run r71).
 SPEED160_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/sopron_fwp/speed160
 SPEED160_ECO1_RESULTS = $(SPEED160_RESULTS)_eco_1
 SPEED160_ECO_RESULTS = $(SPEED160_RESULTS)_eco
@@ -82,7 +87,7 @@ speed160-eco:
 	cp $(SPEED160_ECO1_RESULTS)/6_final.odb $(SPEED160_ECO_RESULTS)/6_0_routed.odb
 	cp $(SPEED160_ECO1_RESULTS)/6_1_fill.sdc $(SPEED160_ECO_RESULTS)/6_0_routed.sdc
 	cp $(SPEED160_ECO1_RESULTS)/6_1_fill.sdc $(SPEED160_ECO_RESULTS)/6_1_fill.sdc
-	$(SPEED160_ROUND) FLOW_VARIANT=speed160_eco ECO_HOLD_MARGIN=0.08 \
+	$(SPEED160_ROUND) FLOW_VARIANT=speed160_eco ECO_HOLD_MARGIN=0.09 \
 		ECO_SPEF_DIR=$(CURDIR)/$(SPEED160_ECO_INPUT)/2/parasitics
 	test -s $(SPEED160_ECO_RESULTS)/6_1_fill.odb
 	$(SPEED160_ORFS) FLOW_VARIANT=speed160_eco do-6_report
