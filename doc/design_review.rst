@@ -245,21 +245,20 @@ Findings of the first review
      - adc_clk port registers on three branches must lie within 300 ps of the
        clock's mean arrival.
      - medium
-     - Both branches balanced to the mean.
+     - Port registers balanced to the mean on the sign-off's own
+       extraction by the repair rounds on the routed database (flow/eco.tcl).
+       A leaf net whose port registers lie more than 250 ps ahead of the mean
+       gets a buffer ahead of them, and port registers more than 250 ps after
+       it behind a distant-sink buffer move back to that buffer's input net.
      - scripts/port_skew in ``make signoff``, with the sign-off's
        parasitics.
-     - **Met** in r25. scripts/port_skew measures as this row states: the
-       report and rpt_ready registers, the worst groups, lie 258 ps from the
-       mean of all 723 adc_clk registers at the slow corner, 42 ps inside
-       the limit, and every group is within 107 ps at the fast corner. The
-       step that met it is the ECO's port register balance on the sign-off's
-       own extraction (flow/eco.tcl, tried in run r20). The two earlier
-       attempts, a balance of the two branches against each other in the
-       tree step and buffers towards the mean by the placement estimate
-       after the tree, left 370 ps (r12) and 383 ps (r19) at the slow
-       corner. The sign-off's clocks item measures the 43 port registers
-       from the clock's mean against 0.5 ns and reads 0.258 ns (r19:
-       0.383 ns), and does not judge this row's 300 ps.
+     - **Met** at every level. The report and rpt_ready registers are the
+       worst groups: 258 ps at the slow corner and 107 ps at the fast corner
+       on ``sopron_fwp`` (r25), 272 ps and 109 ps on ``sopron_fwp_eco1``
+       (r69), and 196 ps and 42 ps on ``sopron_fwp_160`` and
+       ``sopron_fwp_160s`` (r72), against the mean of 723 or 724 adc_clk
+       registers. The sign-off's clocks item measures the port registers
+       against 0.5 ns and does not judge this row's 300 ps.
 
 Findings of the second review
 -----------------------------

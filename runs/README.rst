@@ -800,6 +800,28 @@ means before the clock tree, with estimated parasitics.
      - not run
      - not run
      - not run
+   * - r71
+     - b836346 (13c645d changes documents only), working checkout with the late port step in flow/eco.tcl
+     - 160 part's repair rounds again (make speed160-eco) and the spare stage; 160 part signed off (SIGNOFF OPEN, hold at the round's 0.08 ns margin); port skew 196 ps
+     - +0.093 / 0
+     - +0.666
+     - +0.324
+     - +4.890
+     - +0.080 (fast)
+     - not read
+     - 0 (kit deck)
+     - 731,065
+   * - r72
+     - 13c645d, working checkout with the late port step and a 0.09 ns second-round hold margin
+     - 160 part's repair rounds and spare stage again; both levels signed off with --record (SIGNOFF OPEN, only the mutants and routing rows open); the project's measurements, port skew 196 ps slow and 42 ps fast
+     - +0.093 / 0
+     - +0.666
+     - +0.324
+     - +4.890
+     - +0.089 (fast)
+     - not read
+     - 0 (kit deck)
+     - 731,474 (160s: 749,022)
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -825,7 +847,8 @@ r43_speed160_retiming.rst, r48 in r48_speed160.rst, r49, r51 and r52 in
 r49_release.rst, r50 in r50_proofs.rst, r53 to r56 in
 r53_release.rst, r57 in r57_abc_speed.rst, r58 in r58_offsets.rst, r59 in
 r59_spare_stage.rst, r62 in r62_record.rst, r63 in r63_release.rst, r65 and r66 in
-r65_report_tx.rst, and r69 and r70 in r69_eco1_signoff.rst. The clock columns of r35,
+r65_report_tx.rst, r69 and r70 in r69_eco1_signoff.rst, and r71 and r72 in
+r71_port_skew_160.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.
 
@@ -838,8 +861,10 @@ r24_own_checks.rst, r25_release.rst, r26_mutant_proofs.rst,
 r31_release.rst, r35_eco1.rst, r39_release.rst, r43_speed160_retiming.rst,
 r48_speed160.rst, r49_release.rst, r50_proofs.rst, r53_release.rst,
 r57_abc_speed.rst, r58_offsets.rst, r59_spare_stage.rst, r62_record.rst,
-r63_release.rst, r65_report_tx.rst, r69_eco1_signoff.rst. runs/r53_summary.txt
+r63_release.rst, r65_report_tx.rst, r69_eco1_signoff.rst,
+r71_port_skew_160.rst. runs/r53_summary.txt
 holds r53's summary of the 160 part, which scripts/release160s compares with
 a new build's, and r59_spares.png is the spare level's layout picture, the
-clusters in red, and r69_eco1.png the ECO level's layout picture with the
-report transmitter's mend, its added cells in red.
+clusters in red, r69_eco1.png the ECO level's layout picture with the
+report transmitter's mend, its added cells in red, and r72_spares.png the
+spare level's picture from r72.

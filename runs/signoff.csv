@@ -22,37 +22,37 @@ sopron_fwp_160,bench_idle_from_ns,354723
 sopron_fwp_160,bench_idle_to_ns,394723
 sopron_fwp_160,bench_virus_from_ns,357308
 sopron_fwp_160,bench_virus_to_ns,418808
-sopron_fwp_160,cell_area_um2,731007
+sopron_fwp_160,cell_area_um2,731474
 sopron_fwp_160,core_area_um2,2.95713e+06
 sopron_fwp_160,die_area_um2,5.9536e+06
 sopron_fwp_160,excepted_endpoints,22562
 sopron_fwp_160,exceptions,20
-sopron_fwp_160,hold_slack_ns,0.079987
+sopron_fwp_160,hold_slack_ns,0.088817
 sopron_fwp_160,max_delays_ns,6
 sopron_fwp_160,period_ns,6.25
-sopron_fwp_160,power_mw,97.1641
-sopron_fwp_160,setup_slack_ns,0.097399
+sopron_fwp_160,power_mw,97.1822
+sopron_fwp_160,setup_slack_ns,0.093338
 sopron_fwp_160,synth_cells,40685
 sopron_fwp_160,timed_endpoints,51429
-sopron_fwp_160,wire_length_um,2.53974e+06
+sopron_fwp_160,wire_length_um,2.54006e+06
 sopron_fwp_160s,bench_frame_cycles,1996
 sopron_fwp_160s,bench_idle_from_ns,354723
 sopron_fwp_160s,bench_idle_to_ns,394723
 sopron_fwp_160s,bench_virus_from_ns,357308
 sopron_fwp_160s,bench_virus_to_ns,418808
-sopron_fwp_160s,cell_area_um2,748556
+sopron_fwp_160s,cell_area_um2,749022
 sopron_fwp_160s,core_area_um2,2.95713e+06
 sopron_fwp_160s,die_area_um2,5.9536e+06
 sopron_fwp_160s,excepted_endpoints,22562
 sopron_fwp_160s,exceptions,20
-sopron_fwp_160s,hold_slack_ns,0.079903
+sopron_fwp_160s,hold_slack_ns,0.088802
 sopron_fwp_160s,max_delays_ns,6
 sopron_fwp_160s,period_ns,6.25
-sopron_fwp_160s,power_mw,97.1722
-sopron_fwp_160s,setup_slack_ns,0.097133
+sopron_fwp_160s,power_mw,97.1902
+sopron_fwp_160s,setup_slack_ns,0.093157
 sopron_fwp_160s,synth_cells,40685
 sopron_fwp_160s,timed_endpoints,51429
-sopron_fwp_160s,wire_length_um,2.55309e+06
+sopron_fwp_160s,wire_length_um,2.55342e+06
 sopron_fwp_eco1,bench_frame_cycles,1994
 sopron_fwp_eco1,bench_idle_from_ns,354723
 sopron_fwp_eco1,bench_idle_to_ns,394723

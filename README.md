@@ -34,8 +34,11 @@ between records. The mend changes three levels:
   rounds (run r65: 6 cells, 2 loads moved, 13 and 10 hold buffers; 632
   cells added in all);
 - `sopron_fwp_160`, laid out afresh by `make speed160` with the mend (run
-  r66);
-- `sopron_fwp_160s`, the spare stage on that layout (run r66, 62 clusters).
+  r66). Its repair rounds were made again in r72, where the first round
+  moves byte_out[4] to [7] from two distant-sink buffers back to their
+  transmitter leaf nets and gives three report outputs five delay cells for
+  the hold that this costs (`flow/eco.tcl`);
+- `sopron_fwp_160s`, the spare stage on that layout (run r72, 62 clusters).
 
 Release 1.0.1 (`sopron_fwp`, `rtl/` as released) keeps both faults. Its
 layout, rebuilt in r65, equals r39's (the same layout picture byte for
@@ -43,55 +46,58 @@ byte), and its sign-off fails the bench's new trials, listed in
 `signoff/pending`.
 
 Sign-off in the working checkout, not from a fresh clone (records
-`runs/r65_report_tx.rst` and `runs/r69_eco1_signoff.rst`). No level is
+`runs/r65_report_tx.rst`, `runs/r69_eco1_signoff.rst` and
+`runs/r71_port_skew_160.rst`). No level is
 signed off; the three levels that the mend changes end in SIGNOFF OPEN with
 only listed `tool:` rows open:
 
     sopron_fwp_eco1  SIGNOFF OPEN (not signed off): 29 passed; open: mutants, routing (r69)
-    sopron_fwp_160   SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing (r68)
-    sopron_fwp_160s  SIGNOFF OPEN (not signed off): 29 passed; open: mutants, routing (r68)
+    sopron_fwp_160   SIGNOFF OPEN (not signed off): 28 passed; open: mutants, routing (r72)
+    sopron_fwp_160s  SIGNOFF OPEN (not signed off): 29 passed; open: mutants, routing (r72)
     sopron_fwp       SIGNOFF FAIL (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; open: routing (r65)
 
-r68 and r69 ran with `--record` and wrote their figures to
-`runs/signoff.csv`. The 160 levels' bench, gate simulation, coverage and
-mutants ran again in r69 with the bench of 58fcdce (all passed apart from
-the listed mutants row, now 25 of 30). CI (`.ci/run`, `make ci`) passed
+r69 and r72 ran with `--record` and wrote their figures to
+`runs/signoff.csv`. r72's sign-offs ran the bench of 58fcdce, whose DR-14
+trial catches mutant survivor 2 of r66 (25 of 30 mutants, the listed row).
+CI (`.ci/run`, `make ci`) passed
 from a fresh clone of 48ad1e1 with an empty HOME in 12 min 34 s (run r70).
 No release run from a fresh clone was made for this release.
 
-| Figure (func, slow unless named) | `sopron_fwp_eco1` (r69) | `sopron_fwp_160` (r66, r69) | `sopron_fwp_160s` (r66, r69) |
+| Figure (func, slow unless named) | `sopron_fwp_eco1` (r69) | `sopron_fwp_160` (r72) | `sopron_fwp_160s` (r72) |
 |---|---|---|---|
-| Setup, worst of every mode and corner | +0.031 ns (rpt_data[3]) | +0.097 ns | +0.097 ns |
-| Hold, worst of every mode and corner | +0.080 ns (fast) | +0.080 ns (fast) | +0.080 ns (fast) |
-| Setup by clock | core_clk +0.150, adc_clk +0.913, rpt_clk +0.031, ring_clk +5.992 ns | core_clk +0.097, adc_clk +0.680, rpt_clk +0.283, ring_clk +4.890 ns | the same |
+| Setup, worst of every mode and corner | +0.031 ns (rpt_data[3]) | +0.093 ns | +0.093 ns |
+| Hold, worst of every mode and corner | +0.080 ns (fast) | +0.089 ns (fast) | +0.089 ns (fast) |
+| Setup by clock | core_clk +0.150, adc_clk +0.913, rpt_clk +0.031, ring_clk +5.992 ns | core_clk +0.093, adc_clk +0.666, rpt_clk +0.324, ring_clk +4.890 ns | the same |
+| rpt_ready input budget (setup, `scripts/path_classes`) | +0.913 ns | +0.666 ns (byte_out[5]; release 1.2 +0.759 ns) | the same |
 | Static drop at the virus (sign-off, limit 1.6%) | VDD 4.47 mV (0.37%), VSS 4.84 mV (0.40%) | 4.81 mV (0.40%) | 4.81 mV |
-| Power (sign-off, typical) | 94.76 mW | 97.16 mW | 97.17 mW |
+| Power (sign-off, typical) | 94.76 mW | 97.18 mW | 97.19 mW |
 | Static drop at 1.25 times the virus (`scripts/ir_maps`, limit 24 mV) | VDD 5.66 mV, VSS 6.14 mV | VDD 6.11 mV, VSS 6.06 mV | VDD 6.11 mV, VSS 6.07 mV |
-| Idle ratio (`scripts/idle_ratio`, limit 15%) | 9.2% | 9.4% (6.445 of 68.437 mW) | 9.4% |
-| Port registers within 300 ps of their clock's mean (DR-18, `scripts/port_skew`) | 272 ps slow, 109 ps fast | 324 ps slow (report and rpt_ready, open row port-skew-160), 93 ps fast | the same (open row port-skew-160s) |
-| SRAM input slew margin (`scripts/macro_slew`) | +0.258 ns | +0.202 ns (r66) | +0.202 ns (r66) |
-| Macros' clock lead (`scripts/macro_offset`, allowed 0.3 to 0.9 ns) | 0.379 to 0.613 ns, mean 0.523 ns | 0.412 to 0.739 ns, mean 0.592 ns | the same |
-| Utilization (`scripts/utilization`) | 56.56% final (open row) | 52.97% at the floorplan, 57.27% final (open row) | 57.87% final (open row) |
+| Idle ratio (`scripts/idle_ratio`, limit 15%) | 9.2% | 9.4% (6.445 of 68.455 mW) | 9.4% |
+| Port registers within 300 ps of their clock's mean (DR-18, `scripts/port_skew`) | 272 ps slow, 109 ps fast | 196 ps slow, 42 ps fast | the same |
+| SRAM input slew margin (`scripts/macro_slew`) | +0.258 ns | +0.202 ns | +0.202 ns |
+| Macros' clock lead (`scripts/macro_offset`, allowed 0.3 to 0.9 ns) | 0.379 to 0.613 ns, mean 0.523 ns | 0.414 to 0.752 ns, mean 0.596 ns | the same |
+| Utilization (`scripts/utilization`) | 56.56% final (open row) | 52.97% at the floorplan (r66), 57.29% final (open row) | 57.88% final (open row) |
 | Scan chains (`scripts/scan_shift_sim`) | 8 chains of 669 or 670 flops shift | 8 chains of 690 or 691 flops shift | the same, spare flops on no chain |
 | Cells added | 632 (goal at most 700), none moved, 1,185 nets routed again | laid out afresh | 62 clusters, 992 spares and 496 tie cells, 0 start nets rewired |
 | DRC and LVS | 0 markers, match | 0 markers, match | 0 markers, match |
-| Bench and gate simulation | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 (r69) | 17 of 17, 24 of 24 (r69) |
-| Coverage | lines 100%, branches 97.8% | lines 100%, branches 98.0% (r69) | the same (r69) |
-| Mutants | 23 of 30 (76.7%, bar 85%, open row), control 20 of 20 | 25 of 30 (83.3%, open row), control 20 of 20 (r69) | the same (r69) |
+| Bench and gate simulation | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 | 17 of 17, 24 of 24 |
+| Coverage | lines 100%, branches 97.8% | lines 100%, branches 98.0% | the same |
+| Mutants | 23 of 30 (76.7%, bar 85%, open row), control 20 of 20 | 25 of 30 (83.3%, open row), control 20 of 20 | the same |
 | Metal4 taken by the grid's straps (`scripts/strap_tracks`) | 5.17% of the track length outside the macros (open row grid-metal4) | the same | the same |
 
 The project's measurements ran on each level's final database (views, scan
 shift, four-state, drop maps, idle ratio, port skew, macro lead and slew,
-pinout and signal layers passed; utilization and the 160 part's port skew failed on
-their listed rows). The bench's DR-14 trial now also runs with core_clk at
-25 ns while the records wait, which catches mutant survivor 2 of r66 (the
-report FIFO's read side leaving its reset handshake early).
+pinout and signal layers passed; utilization failed on its listed rows).
+The bench's DR-14 trial also runs with core_clk at 25 ns while the records
+wait, which catches mutant survivor 2 of r66 (the report FIFO's read side
+leaving its reset handshake early).
 
 Open in this release: the rows above (mutants and routing `tool:` rows,
-utilization, grid-metal4, and the 160 part's report bus port skew, 24 ps
-over DR-18's limit), a release run from a fresh clone, and the release
-scripts' `released` and `released-levels` items, which compare with
-release 1.1's commit 499c94e and run r39's summary and fail on the mend.
+utilization and grid-metal4), the 160 levels' rpt_ready input budget, which
+lies 93 ps under release 1.2's (the record of r72 gives the cause), a
+release run from a fresh clone, and the release scripts' `released` and
+`released-levels` items, which compare with release 1.1's commit 499c94e
+and run r39's summary and fail on the mend.
 
 ### Release 1.3
 
@@ -322,10 +328,9 @@ base part takes the mend by ECO on release 1.1's patched database
 from release 1.1's RTL with the mend and the retiming patch, and the spare
 stage is made again on it. The bench has new trials of each case above, on
 both parts' RTL, and its DR-14 trial fails a report FIFO left whole. Known
-limits added in 1.4: the 160 part's report bus registers lie 324 ps after
-the adc_clk mean at the slow corner, over DR-18's 300 ps (rows
-port-skew-160 and port-skew-160s), and release 1.0.1's RTL and layout keep
-both faults.
+limits added in 1.4: on the 160 part rpt_ready keeps +0.666 ns of setup
+at the slow corner, against +0.759 ns in release 1.2, inside its 3.0 ns
+budget; release 1.0.1's RTL and layout keep both faults.
 
 ## Release notes, 1.3
 
@@ -564,11 +569,13 @@ the 632 cells that ECO 1 and the mend add in red (the rest as in release
 the register file and ring cells and towards the transmitter at the east
 pads.
 
-![Routed layout of the spare level with the mend](runs/r66_spares.png)
+![Routed layout of the spare level with the mend](runs/r72_spares.png)
 
 Routed layout of the spare level `sopron_fwp_160s` with the report
-transmitter's mend, drawn in run r66, the 62 clusters of spare and tie cells
-in red (the rest as in the 160 part's picture below).
+transmitter's mend, drawn in run r72, the
+62 clusters of spare and tie cells in red (the rest as in the 160 part's
+picture below). byte_out[4] to [7] and the report delay cells lie at the
+east pads in the upper half, among the transmitter's cells.
 
 ![Routed layout of the spare level](runs/r59_spares.png)
 
