@@ -107,6 +107,8 @@ dict for {net offset} $late_offsets {
 }
 utl::info FLW 969 [format "%d late port leaf nets moved; before, the latest port register lay %.0f ps after the mean." \
   $moved_leaves [expr { -[tcl::mathfunc::min {*}[dict values $late_offsets]] * 1e12 }]]
+
+# early port registers
 set port_buffered 0
 dict for {net offset} $offsets {
   if { $offset <= $::env(ECO_PORT_TARGET) * 1e-9 } {
