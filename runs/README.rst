@@ -822,6 +822,17 @@ means before the clock tree, with estimated parasitics.
      - not read
      - 0 (kit deck)
      - 731,474 (160s: 749,022)
+   * - r73
+     - e96bb9a, fresh clone
+     - .ci/run with an empty HOME: passed in 7 min 25 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 r06 placed the RTL with the accumulator's input register. The limiting path
 is again the first stage of the filter's tap products (g_tap[6].pair_sum[22],
@@ -847,7 +858,7 @@ r43_speed160_retiming.rst, r48 in r48_speed160.rst, r49, r51 and r52 in
 r49_release.rst, r50 in r50_proofs.rst, r53 to r56 in
 r53_release.rst, r57 in r57_abc_speed.rst, r58 in r58_offsets.rst, r59 in
 r59_spare_stage.rst, r62 in r62_record.rst, r63 in r63_release.rst, r65 and r66 in
-r65_report_tx.rst, r69 and r70 in r69_eco1_signoff.rst, and r71 and r72 in
+r65_report_tx.rst, r69 and r70 in r69_eco1_signoff.rst, and r71 to r73 in
 r71_port_skew_160.rst. The clock columns of r35,
 r37 and r39 are read from the sign-off's
 own timing of func at the slow corner by ``scripts/clock_slack``.

@@ -1,5 +1,5 @@
-r71 and r72: the 160 part's report registers back within DR-18
-================================================================
+r71 to r73: the 160 part's report registers back within DR-18
+==============================================================
 
 Runs r71 and r72 lay out the 160 part's repair rounds (``make
 speed160-eco``) and the spare stage (``make spare160``) again, with two new
@@ -188,4 +188,7 @@ and run r39's summary, which the mend changed. The measurements above ran
 item by item on the working checkout's databases, as those scripts run them.
 The timing classes at the tree (``speed160/timing_classes.tcl``), the gate
 wake trials and the floorplan utilization were not run again, since the
-tree, the RTL and the floorplan are r66's. CI was not run by hand.
+tree, the RTL and the floorplan are r66's.
+
+r73 is ``.ci/run`` from a fresh clone of e96bb9a with an empty HOME. It
+passed in 7 min 25 s.

@@ -60,7 +60,7 @@ r69 and r72 ran with `--record` and wrote their figures to
 `runs/signoff.csv`. r72's sign-offs ran the bench of 58fcdce, whose DR-14
 trial catches mutant survivor 2 of r66 (25 of 30 mutants, the listed row).
 CI (`.ci/run`, `make ci`) passed
-from a fresh clone of 48ad1e1 with an empty HOME in 12 min 34 s (run r70).
+from a fresh clone of e96bb9a with an empty HOME in 7 min 25 s (run r73).
 No release run from a fresh clone was made for this release.
 
 | Figure (func, slow unless named) | `sopron_fwp_eco1` (r69) | `sopron_fwp_160` (r72) | `sopron_fwp_160s` (r72) |
